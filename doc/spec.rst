@@ -1,0 +1,631 @@
+..
+   ---------------------------------------------------------------------
+   spec.rst  Specification of the pse block
+   ---------------------------------------------------------------------
+
+==========================================
+Hitching-PSE specification
+==========================================
+
+1 Design
+========
+
+Hitching-PSE is the partition-search rate engine of one AV1 encoder core. It
+sits between mode decision and the entropy coder. It takes candidate symbol
+records, prices every symbol with the adaptive CDFs that the entropy coder
+would use, adapts those CDFs separately for each candidate branch, and
+chooses the winning partition at each level from 128x128 (level 0) down to
+8x8 (level 4). The writes of losing branches are discarded and those of the
+winners are kept, so the CDF state always follows the chosen partition.
+
+The block is one flat level named ``pse`` with top module ``pse``, built on
+ASAP7. It closes at 900 MHz (1.111 ns) at SS, 0.63 V and 100 C. The plan is
+about 50,000 standard-cell instances as placed and 18 SRAM macros of the
+``fakeram_256x64`` shape. The nine CDF banks were first drawn around the
+256x128 shape, which the memory release has withdrawn, and each bank is now
+an address-shared pair of 256x64 macros with the same latencies and
+throughput. No ``fakeram_256x128`` view, instance or reference may exist
+anywhere in the build, and the build fails if one survives.
+
+The sizing parameter ``LANES`` is planned at 4 and accepted from 3 to 6. The
+block retires ``LANES``/2 single-row symbols per cycle, which is 2 at four
+lanes, and a candidate beat carries ``SLOTS`` = ceil(``LANES``/2) records.
+``LANES`` is set at the first synthesis by the rule of section 9.4, and the
+cell count of that run is recorded in runs/.
+
+The ports, the record, row and decision formats, the registers and the
+outcome of requests that meet on one resource are given in the interface
+specification (doc/interface.rst). This document gives the design behind
+them.
+
+2 Units
+=======
+
+The units are listed below. Each is one module in a file of its own under
+rtl/.
+
+=================  ==================  ==========================================
+Unit               Module              Work
+=================  ==================  ==========================================
+Dispatch           ``pse_dispatch``    Candidate input register, branch-to-lane
+                                       table, one input FIFO per lane, routing
+                                       of records, hold of opening records
+Lane (``LANES``)   ``pse_lane``        Lookup request, read mux, adaptation,
+                                       rate, forwarding, write request, rate and
+                                       distortion accumulation
+Version manager    ``pse_version``     Bank tags and states, eight 256-bit valid
+                                       maps, lane views, newest-version select,
+                                       allocation, rollback, re-tag, merge
+                                       engine
+Bank (9)           ``pse_bank``        Port arbiter and mux of one bank pair
+Cost unit          ``pse_cost``        One lambda multiplier per lane, pending
+                                       and active lambda, best cost and split
+                                       sums per level, decision FIFO and output
+                                       register
+Context port       ``pse_context``     Load of base rows into B0, store of B0 at
+                                       the end of a tile
+APB and counters   ``pse_apb``,        Registers, counters, latency monitors,
+                   ``pse_counters``    crossings
+=================  ==================  ==========================================
+
+SRAMs, clock gates and synchronizers are instantiated only through wrappers:
+``pse_sram`` (the two macros of a bank), ``pse_clock_gate`` (the
+``ICGx1_ASAP7_75t_L`` cell with SE on ``scan_en``), ``pse_sync`` (two flops)
+and ``pse_reset_sync``.
+
+The lambda multipliers and the rate adders may use an alternating-polarity
+carry-save tree built on the kit's full adder, whose outputs are inverted
+(Meier, Rutenbar and Carley, "Inverse Polarity Techniques for
+High-Speed/Low-Power Multipliers", section 3).
+
+3 Lane pipeline
+===============
+
+3.1 Stages
+----------
+
+A lane issues one single-row symbol every two cycles. Dispatch moves a record
+from the candidate input register into its lane's input FIFO in one cycle.
+The lane loads the record into its input register at edge E0, from which both
+latency bounds are counted. The stages that follow are given below.
+
+=========  =====================  ==============================================
+Stage      Register loaded at     Work
+=========  =====================  ==============================================
+L lookup   E1, request register   The row indexes the valid maps of the banks in
+                                  the view, the newest valid bank is chosen, and
+                                  the row's bit in the own trial bank's map is
+                                  set
+Q request  E2, macro inputs       Bank arbiter and port mux, wire to the pair,
+                                  read sampled
+R read     E3, read register      Macro output through the lane's 9:1 read mux
+A adapt    E4, forward register   Rate and adaptation from the read register,
+           and write request      the forward register or the write-hold
+                                  register
+W write    E5, macro inputs       Bank arbiter and wire, write sampled into the
+                                  own trial bank
+=========  =====================  ==============================================
+
+The rate and the accumulators run two stages behind stage A, outside the
+forwarding loop. A two-row symbol takes two issue slots.
+
+3.2 Read and write schedule
+---------------------------
+
+With lookups two cycles apart, reads of the trial bank fall on E2 plus even
+offsets and writes on E5 plus even offsets, so in steady issue they never
+meet. A hit is read, adapted and written by E5, one cycle inside the bound of
+six.
+
+A record that arrives after a gap can put its read in the cycle of its
+predecessor's write. The read then goes first, and the write waits one cycle
+in the write-hold register and is written at E6. No read can follow in the
+next cycle, because the lookups of one lane are at least two cycles apart.
+
+A symbol whose read was sampled before its predecessor's write takes the row
+from the forward register or the write-hold register when the rows match. A
+symbol on the same row two cycles behind its predecessor therefore reaches
+stage A with the predecessor's result already in the forward register. The
+adaptation from the registered row to the forward register is a loop of one
+cycle and must fit in one stage. The valid bit is set at stage L, so a later
+lookup already sees the row in the trial bank.
+
+A miss reads an ancestor bank or B0 instead of the trial bank. Without
+contention it keeps the same schedule and may spend up to three further
+cycles on a second lookup cycle or a wait for a shared bank, so it is written
+by E9.
+
+When a lane's read is delayed by a bank wait or a second lookup cycle, the
+lane stalls the lookups behind it by as many cycles, so that any two reads of
+one lane stay at least two cycles apart. The forward register and the
+write-hold register then cover every overlap of a read with an earlier write.
+The stall holds the next record in the input FIFO, ahead of the input
+register, so a stalled hit is still written by E6 after it enters the input
+register. Note that this puts the bank grant of stage Q on the load enable of
+the input register.
+
+4 Banks and versions
+====================
+
+4.1 Banks
+---------
+
+Each bank is an address-shared pair of ``fakeram_256x64`` macros with one
+address, chip enable and write enable. Bits 63:0 of a row are held in one
+macro and bits 127:64 in the other. The macro returns the old data during a
+write and drives X when it is not enabled, so read data is registered in the
+cycle it appears and is never used later.
+
+Bank B0 holds the superblock-entry state and is always valid. Banks B1 to B8
+form the delta pool. Each pool bank has a 256-bit valid map in flops, a
+state, a level, an owner lane and an age. Its states are given below.
+
+===========  ===================================================================
+State        Meaning
+===========  ===================================================================
+free         In no view, map clear
+open         Trial bank of an open branch, read and written only by its lane
+closed       Bank of a branch that has ended and is undecided, including a SPLIT
+             branch whose children run
+committed    Bank of a decided winner, re-tagged as a child of its parent
+===========  ===================================================================
+
+4.2 Views and reads
+-------------------
+
+The view of a branch is a mask of banks, set when the branch opens. Its order
+is the branch's own trial bank first, then the banks of its ancestor chain
+newest first, then B0. Each SPLIT ancestor ranks below the winners already
+re-tagged into it, and a newer child ranks above an older one. A read returns
+the row from the first bank in this order whose valid bit is set.
+
+A bank that is freed leaves every view in the cycle in which its map is
+cleared, so a bank handed to a new owner is never read through an old view.
+
+An open trial bank is read and written only by its own lane, so hits never
+wait for a bank. Shared banks (closed ancestors, committed winners and B0) are
+written only by the merge engine and the context load. When several lanes ask
+one shared bank for the same row in the same cycle, a single read serves all
+of them, because every lane's read mux sees every bank. The candidates of one
+block start on the same rows and miss into the same bank, and this keeps them
+from being served one row per cycle.
+
+4.3 Branches
+------------
+
+A branch opens with its first record. Dispatch binds it to a free lane, and
+the version manager gives it a free pool bank as its trial bank. A record that
+opens a branch is held in dispatch until its parent branch has closed, with
+its last write retired, and every earlier decide has finished its rollback
+and re-tag. Only then is the view of the new branch set. The hold is
+backpressure and not an error.
+
+The record with ``end`` closes its branch once the branch's last write has
+retired, and the lane is then free. A SPLIT branch keeps its bank while its
+children run.
+
+A decide takes effect in stream order. It waits until every record accepted
+before it, queued ones in every lane included, has been written and
+accumulated, and until any merge that reads or writes a bank of its block has
+finished. It does not wait for records that have not been accepted. A branch
+of the decided level whose end does not precede the decide in stream order is
+closed as a loser and sets error bit ``FORCED``. Undecided branches of deeper
+levels are closed as losers in the same way. The cost unit then names the
+winner.
+
+The banks of the losers, and the committed children of a losing SPLIT branch,
+are cleared in one cycle and freed. The winner's bank is re-tagged as a child
+of its parent, which is the SPLIT branch above or, at level 0, the superblock
+root whose own bank is B0. A winning SPLIT branch takes its committed children
+along in their order.
+
+4.4 Merge
+---------
+
+When fewer than ``LANES`` pool banks are free, the merge engine folds the
+oldest committed child into its parent. It copies each valid row of the child
+to the parent, one row a cycle, and then clears the child's map and frees the
+bank. The child stays visible, ahead of its parent, until its map is cleared.
+No bank is freed while a merge reads or writes it.
+
+The oldest child is folded first because every newer sibling ranks above it.
+Folding a newer child first would leave an older child's copy of the same row
+ahead of the parent, and a read would return the older row.
+
+A superblock end without ``store`` folds the root children into B0 in the
+background. The views of the next superblock's branches hold those children
+until the fold has ended.
+
+4.5 Model checking
+------------------
+
+The message-level protocol (open, read, write, close, decide, re-tag, merge,
+store) and the lane pipeline against the valid maps are model-checked before
+``pse_version`` and ``pse_lane`` are written, at the smallest sizes at which
+requests collide. The models check bank ownership, the row that every read
+returns against a reference in stream order, the order of decisions and
+freedom from deadlock. ``make model`` runs them, outside CI. The stream-order
+decide and the hold of opening records in section 4.3 and the lane stall in
+section 3.2 are the rules under which they pass, and each counterexample
+found on the way is kept as a testbench case.
+
+5 Producer rules and the pool
+=============================
+
+The encoder core keeps the rules below, and the interface specification
+(section 3.4) lists the error bit of each.
+
+* Records of one branch arrive in order.
+* The children of a SPLIT branch follow its end.
+* A tag is unique among the undecided branches of its level.
+* At most ``LANES`` branches are open and at most 8 are undecided at once,
+  SPLIT ancestors included.
+
+A record that breaks a rule is dropped, sets its sticky error bit and is
+counted, and the engine stays live.
+
+The eight pool banks serve the whole stack of a superblock. Depth-first
+search with the SPLIT candidate first holds at most four SPLIT ancestors above
+an 8x8 block (levels 0 to 3) and four candidates of that block, which fills
+the pool. While the winner of the previous 8x8 block still holds a bank, the
+fourth candidate of the next block can open only after that winner's fold has
+freed one. The bank count is fixed by the requirements, so this limit stays.
+It has three consequences:
+
+* The producer should send the shortest candidate of an 8x8 block last, so
+  that the wait falls on the least work.
+* With ``LANES`` above 4 the two deepest levels still admit only 8 less the
+  number of undecided ancestors, and the extra lanes serve the upper levels.
+* The sustained rate is measured on warm rows (section 9.1), and the rate of
+  a depth-first workload is reported beside it together with this cause.
+
+6 Records, costs and lambda
+===========================
+
+Branch end, split, decide, superblock end and store are flags on a record and
+take no candidate slot of their own. A record with ``nsymbols`` = 0 carries
+rate and distortion only and makes no CDF access.
+
+Record bits 92:85 carry the block index within the superblock, which is the
+Z-order index of the block's top-left 8x8 unit (0 to 255). The decision
+record copies the block index of the record that carries the decide. The
+engine never counts blocks, so a superblock clipped at the picture's right or
+bottom edge, whose outside blocks are never sent, still gets the right index.
+
+A branch accumulates its rate in 28 bits and its distortion in 32 bits, both
+saturating. Its cost is distortion plus lambda times rate plus, for a SPLIT
+branch, the winning costs of its child blocks, kept to 40 bits saturating.
+Lambda is 16 bits.
+
+A lambda written over APB goes into a pending register. It becomes the active
+lambda only between superblocks, after the level-0 decide with ``sb_end`` has
+formed its cost and before the first cost of the next superblock is formed.
+The time from a core reset to the first cost after it also counts as between
+superblocks. Every cost of one superblock is therefore formed with one
+lambda.
+
+7 Tile phases
+=============
+
+The engine works a tile in three phases. The load phase follows a core reset
+or a store. The context load port writes the 256 rows of B0 while
+``cand_ready`` is low, and the run phase begins after the last row. In the run
+phase records are accepted and ``ctxld_ready`` is low.
+
+A record with ``store`` starts the store phase. Dispatch takes no beat after
+the one that carries it, the decide completes as usual, all root children are
+folded into B0, and the 256 rows of B0 stream out on the context store port
+in address order. The load phase follows. No record can open a branch during
+the store, and no load can reach B0 before the store has read it.
+
+8 Clocks, resets and modes
+==========================
+
+8.1 Clocks and modes
+--------------------
+
+The two clocks are asynchronous to each other. Their periods by mode are given
+below.
+
+=========  ============  =============  ==============
+Clock      Pin edge      Mode func      Mode shift
+=========  ============  =============  ==============
+``clk``    south         1.111 ns       10 ns
+``pclk``   south         10 ns          10 ns
+=========  ============  =============  ==============
+
+Setup uncertainty is 33 ps and hold uncertainty 8 ps on both clocks in both
+modes. Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. Mode ``shift``
+holds both at 1 by case analysis. Setup is signed off at SS and hold at SS and
+FF, with 5% OCV and a further 10% derate on the SRAM views, which exist for
+the typical corner only.
+
+8.2 Resets
+----------
+
+``rst_n`` and ``presetn`` are asynchronous and active low. Each passes through
+a two-flop ``pse_reset_sync`` into its own domain, which asserts at once and
+releases on the domain's clock. All other flops use synchronous reset,
+because no ASAP7 scan flop has an asynchronous reset. The synchronized reset
+is re-registered inside each unit to keep its fanout off the stage budgets.
+What each reset alone does at the ports is given in the interface
+specification (section 8).
+
+The core-in-reset flag of the ``pclk`` side comes from a ``pse_reset_sync``
+that ``rst_n`` asserts asynchronously and ``pclk`` releases. A core reset
+pulse of any length, even one shorter than a ``pclk`` period, therefore
+reaches the APB side, which drops a pending request and completes the access
+with ``apb_pslverr``. Accesses that need the core also complete with
+``apb_pslverr`` until the flag is released, two ``pclk`` edges after
+``rst_n`` rises.
+
+The core leaves reset about two ``clk`` cycles after ``rst_n`` rises, which
+can be before the ``pclk`` side has lowered a dropped request. The core's
+request synchronizer is therefore not reset, and the register that detects
+the request edge follows the synchronized request during reset, so a request
+still high at release is never taken as a new one.
+
+An APB reset alone lowers the request and keeps the address and data
+registers of the crossing, so a request that the core has already seen takes
+full effect and one it has not seen takes none. After an APB reset the
+``pclk`` side raises a new request only when the synchronized acknowledge is
+low.
+
+8.3 Clock domain crossings
+--------------------------
+
+Every crossing is listed below. No other signal passes between ``clk`` and
+``pclk``.
+
+========================  ===========  ===========================================
+Signal                    Direction    Scheme
+========================  ===========  ===========================================
+``rst_n``                 to ``clk``   ``pse_reset_sync``
+``presetn``               to ``pclk``  ``pse_reset_sync``
+Core in reset             to ``pclk``  ``pse_reset_sync``, asserted by ``rst_n``,
+                                       released by ``pclk``
+Access request            ``pclk`` to  ``pse_sync``, four-phase, the core acts
+                          ``clk``      only on a rising request
+Address and write data    ``pclk`` to  Register held stable while the request is
+                          ``clk``      high
+Access acknowledge        ``clk`` to   ``pse_sync``, four-phase
+                          ``pclk``
+Read data                 ``clk`` to   Snapshot register loaded before the
+                          ``pclk``     acknowledge rises, held while it is high
+========================  ===========  ===========================================
+
+The reset values on both sides are chosen so that a reset of either domain
+alone never creates a request edge. The held address, write data and
+snapshot paths are sampled only behind the synchronized handshake. They are
+constrained by a maximum delay rather than cut, so that the data is known to
+settle within the two synchronizer cycles of the handshake. ``ID`` is
+answered in the ``pclk`` domain and does not cross.
+
+9 Budgets
+=========
+
+9.1 Throughput
+--------------
+
+Each lane retires a single-row symbol every two cycles, and its trial bank is
+busy in every cycle, with reads and writes on alternate cycles. Dispatch
+accepts ``SLOTS`` records per cycle when their lanes have room, and control
+rides on records as flags. Misses, merges, the store and context loads use
+the shared banks, which carry no lane writes. The sustained rate of
+``LANES``/2 symbols per cycle is therefore the rate on rows already in the
+trial banks, and it is measured there. The specification's limit is at least
+498 symbols per 1,000 cycles for each lane.
+
+Partition-search traffic runs below this rate, because every branch starts
+with an empty trial bank, the candidates of a block miss into one
+single-port bank, and leaf blocks wait for folds (section 5). The testbench
+reports the rate of a depth-first workload as a figure of its own.
+
+9.2 Latencies
+-------------
+
+Two latencies are fixed, and both are counted from the load of the lane's
+input register. A hit is written at E5, or at E6 when its write is held, which
+is within the bound of six cycles. A miss without contention is written by
+E9. A dependent symbol on the same row issues two cycles after its
+predecessor. The interface specification (section 9.4) defines how the
+monitors measure these figures.
+
+9.3 Timing per stage
+--------------------
+
+The clock period at SS is 1,111 ps. When 33 ps of setup uncertainty, the
+flop setup and the 5% OCV on the path are taken off, about 1.0 ns remains
+for logic and wire in a stage between flops. The SRAM's clock-to-output is 218 ps and its
+input setup 50 ps in its typical-only view, and 240 ps and 55 ps with the 10%
+derate. The SRAM figures are estimates, because no SS view of the macro
+exists. The budget of each pipeline stage follows below.
+
+=====  ======================  ====================  ===========  ================================
+Stage  Path                    Fixed part            Logic and    Main contents
+                                                     wire
+=====  ======================  ====================  ===========  ================================
+L      input register to       none                  1.0 ns       8-bit row fanned out to eight
+       request register                                           256:1 selects, 9-way priority
+Q      request register to     SRAM setup 55 ps      0.95 ns      Bank arbiter, 136-bit port mux,
+       macro inputs            (estimate)            (estimate)   up to 150 um of wire
+R      macro outputs to read   SRAM clock-to-output  0.76 ns      Up to 200 um of wire, 9:1 mux
+       register                240 ps (estimate)     (estimate)   of 128 bits
+A      read, forward or        none                  1.0 ns       Eight 15-bit update slices and
+       write-hold register                                        the counter
+       to forward register
+W      write request register  SRAM setup 55 ps      0.95 ns      Bank arbiter, 136-bit port mux,
+       to macro inputs         (estimate)            (estimate)   up to 150 um of wire
+=====  ======================  ====================  ===========  ================================
+
+Stage R is the tightest. Long paths are fixed in the RTL at the first
+placement, before any tool setting is tuned. LVT is used without restriction,
+and SLVT only on critical paths, for at most 28% of the cells.
+
+9.4 Size and lane count
+-----------------------
+
+The estimate below guides the first synthesis.
+
+========================================  ========  ========
+Unit                                      Flops     Cells
+========================================  ========  ========
+Dispatch                                  2,400     7,000
+Lanes (4)                                 3,000     18,000
+Version manager                           2,300     16,000
+Banks (9)                                 300       5,000
+Cost unit                                 500       3,000
+Context, APB, counters                    1,000     3,000
+Buffers and clock tree after placement              5,000
+Total                                     9,500     57,000
+========================================  ========  ========
+
+The version manager is the largest unknown. Its 32 selects of 256:1 (four
+lanes, eight maps) take about 5,500 cells, since ASAP7 has no two-input
+multiplexer cell, and each map bit needs its own set and clear logic.
+
+``LANES`` is set to the value from 3 to 6 whose first synthesis comes nearest
+to 50,000 instances as placed. Each lane brings at least 5,900 cells at the
+estimate (4,500 in the lane and 1,400 of the version manager's selects). At
+57,000 cells for four lanes, three lanes would give about 51,000 and come
+nearer, for a target of 1.5 symbols per cycle with ``SLOTS`` still 2. The
+choice is made on the measured count and recorded in runs/.
+
+10 Floorplan and clocking
+=========================
+
+10.1 Outline
+------------
+
+The first outline follows from the estimate as shown below.
+
+=================================  ==============================================
+Item                               Value
+=================================  ==============================================
+Macro                              16.72 x 42.0 um = 702 um2
+Macro area                         18 x 702 um2 = 12,640 um2
+Scan flops                         9,500 x 0.36 um2 = 3,400 um2 (estimate)
+Other cells                        47,500 cells, about 3,400 um2 (estimate)
+Core at 53% utilization            (12,640 + 6,800) um2 / 0.53 = 36,700 um2
+Outline at 1.2:1                   210 x 175 um
+=================================  ==============================================
+
+The outline is recomputed from the first synthesis and fixed at RTL freeze.
+Of the 36,750 um2, the macros take 12,640 um2, the nine bank channels 3,780
+um2 (10 x 42 um each) and the keep-out 625 um2. The estimated cells fill 35%
+of the remaining 19,700 um2, and rows shorter than 14 um beside a macro are
+blocked because they get no taps. This margin is kept for the read-path
+wiring, where congestion is expected.
+
+10.2 Macros and units
+---------------------
+
+Every ``fakeram_256x64`` has all its pins on its west edge on M4 and blocks M1
+to M4. The two macros of a bank sit side by side, the west one mirrored (MY),
+with their pin edges facing a 10 um routing channel that holds no cells. A
+bank is 43.4 um wide and 42.0 um tall.
+
+The macros form a C shape. Four banks make a row along the north edge, with B0
+nearest the centre, directly under the context pins. They take 173.8 um of the
+185 um west of the keep-out. Four banks make a row along the south edge, two
+on each side of a gap of up to 36 um at its centre for the APB, scan, clock
+and reset pins. The ninth bank sits in the east of the 91 um centre band,
+under the east end of the north row, because the keep-out takes the place of
+a fifth column in that row. The 49 um of the east edge below it hold the
+decision pins.
+
+Dispatch sits at the west edge by the candidate pins, the cost unit at the
+east by the decision pins, the valid maps of the version manager at the
+centre, and the lanes between them. Wires over a macro use M5 to M7.
+
+A 25 x 25 um keep-out in the north-east corner is reserved for the chip's
+process and thermal monitor. It holds no cells, macros, pins or wires on any
+layer.
+
+10.3 Pins
+---------
+
+The pins of each edge are listed below. ``S`` is the number of scan chains.
+
+=====  ==================================  ========  =======================  =========
+Edge   Interface                           Pins      Span                     Spacing
+=====  ==================================  ========  =======================  =========
+West   Candidate stream                    260       91 um of the centre      0.35 um
+                                                     band
+North  Context load and store              276       Centred on B0, west of   0.67 um
+                                                     the keep-out, 185 um     or more
+East   Decision stream                     66        49 um below the ninth    0.74 um
+                                                     bank
+South  APB, ``clk``, ``rst_n``, test       87 + 2S   Centre gap, up to 36 um  0.28 um
+                                                                              at S = 20
+=====  ==================================  ========  =======================  =========
+
+The west and east pins stay within the centre band, because the macro rows
+block M4 at those edges. No pin lies in the keep-out.
+
+10.4 Power grid and IR drop
+---------------------------
+
+The grid uses M1 and M2 rails along the rows, M5 and M6 straps, M7 straps
+spaced to leave signal tracks, and M8 and M9 for power alone. The supply pins
+are on M9. M5 straps cross each macro to reach its M4 supply stripes, and the
+grid has a hole at the keep-out.
+
+Static IR drop must stay under 2% of the supply on each rail, which is 14 mV
+at the 0.7 V typical supply. It is judged at 1.5 mW for each SRAM, 27 mW for
+the 18 macros, plus the cells' power at the workload's activity. A bank
+draws 3.0 mW on its 43.4 x 42.0 um footprint, about 1.6 W/mm2, so M8 and M9
+are widened over the macro rows.
+
+The grid is fed at the chip's bump sites. Each rail's bumps are 50 um apart,
+and each bump feeds the M9 straps under its 16 um pad, not the whole length
+of a strap. Over 210 x 175 um this gives about 4 x 3 bump sites per rail
+(estimate until the chip's bump map is known). The M9 strap pitch of each rail
+must put at least one strap under every pad. A bump whose 50 x 50 um share
+lies over a macro row feeds up to 50 x 42 um at 1.6 W/mm2, about 3.4 mW or
+4.9 mA at 0.7 V, before the cells' share. The drop is checked on the first
+floorplan.
+
+10.5 Clock trees
+----------------
+
+The ``clk`` tree starts at the south pin and runs a trunk to the centre. It is
+balanced so that the port registers on all four edges arrive within 30 ps of
+their mean. The SRAM clock pins hang on the register tree and not on a tree of
+their own, so stages Q, R and W see the same insertion delay as the lane
+registers. Flops and clock buffers are LVT. ``pclk`` has its own small tree in
+the south-west, next to the pin gap.
+
+10.6 Scan
+---------
+
+The block has full scan and clock gating. Flops are swapped for scan flops
+after the floorplan, and the chains are stitched by location after global
+placement. The chain count ``S`` is set at the first synthesis so that no
+chain exceeds 560 flops, below the limit of 600, which at the estimate of
+9,500 flops means at least 17 chains. The ``pclk`` flops form chains of their
+own. No chain mixes clocks or ends on the first stage of a synchronizer. Both
+clocks shift at 100 MHz, and the SRAM macros are not on any chain.
+
+11 Measured figures
+===================
+
+The testbench prints the figures below from its workload run.
+
+===========================  ===================================================
+Figure                       Meaning
+===========================  ===================================================
+``lanes``                    ``LANES`` of the build, 3 to 6
+``symbol_rate_milli``        Symbols per 1,000 cycles on warm rows, over a
+                             steady window of at least 4,000 cycles
+``hit_latency_cycles``       Worst hit latency, at most 6
+``miss_latency_cycles``      Worst miss latency without contention, at most 9
+``dependent_gap_cycles``     Dependent gap on one row, 2
+``search_rate_milli``        Symbols per 1,000 cycles of the depth-first
+                             workload, with its cause (section 5)
+===========================  ===================================================
+
+The latencies are read from the monitor counters over APB and cross-checked
+against the port timing of decisions. Utilization, skew at the port
+registers, the SLVT share, the keep-out, the pin edges, the chain lengths and
+the absence of ``fakeram_256x128`` are measured by the project's own scripts.
