@@ -1,0 +1,144 @@
+..
+   ---------------------------------------------------------------------
+   design_review.rst  Review of the pse plan and its fixes
+   ---------------------------------------------------------------------
+
+==========================================
+Hitching-PSE design review
+==========================================
+
+1 Method
+========
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and were given only the requirements and the plan. They worked concrete
+cases through it step by step, recomputed its budgets across boundaries and
+corners, and reported only faults that they could show with a failing case.
+The plan was then fixed. A second pass over the fixed plan found six further
+cases (S1 to S6). Every fix below is part of the specification
+(doc/spec.rst), and the section that holds it is given in brackets.
+
+A finding is high when it gives a wrong result, a hang or a missed target in
+legal operation, and medium when it needs a producer fault or puts a budget
+at risk.
+
+2 Findings
+==========
+
+The findings, their fixes and the test or run that covers each are listed
+below.
+
+====  ==========================================  ========  ======================================  ============================
+ID    Failing case                                Severity  Fix                                     Covered by
+====  ==========================================  ========  ======================================  ============================
+R1    With end and decide as records of their     high      End, split, decide, ``sb_end`` and      Workload run,
+      own, an 8x8 block of four candidates with             ``store`` are flags on a record, and a  ``symbol_rate_milli``
+      10 symbols each needs 45 records for 40               record with ``nsymbols`` = 0 carries
+      symbols. Two slots per beat then carry at             rate and distortion alone (6).
+      most 1.78 symbols per cycle.
+R2    The winner of one 8x8 block is folded and   high      Views are bank masks, and a freed bank  Model property, bench case
+      its bank freed. The next block's fourth               leaves every view in the cycle its map  with four candidates per 8x8
+      candidate gets that bank, while the three             is cleared (4.2).                       block
+      candidates opened before still hold it as
+      their newest ancestor and read its new
+      owner's rows.
+R3    Two records of one lane arrive three        high      The bounds are counted from the lane's  Pipeline model, bench run
+      cycles apart, and the second one's read               input register. A hit is written by     with gaps of 2, 3 and 4
+      falls in the write cycle of the first one             E5, and a write that meets a read       cycles on one row and on
+      on the trial bank. Holding either one                 waits one cycle in the write-hold       different rows
+      broke the six-cycle bound, then counted               register, which stage A forwards from
+      from the candidate input register.                    (3).
+R4    A merge of 20 rows into a SPLIT bank is     high      A decide waits for merges on its        Model property, bench case
+      running when the level above decides. The             block's banks, and no bank is freed     with a decide during a merge
+      losing SPLIT bank is freed and reused                 while a merge uses it. A losing SPLIT
+      while rows are still copied into it, and a            branch is freed with its committed
+      winning SPLIT branch leaves its unmerged              children, and a winning one takes them
+      children out of every later view.                     along in order (4.3, 4.4).
+R5    Parent P has an older child C1 and a newer  high      The oldest committed child is folded    Model property, bench cases
+      child C2, both holding row r. Folding C2              first (4.4).                            with four candidates per 8x8
+      first leaves C1 above P, and a read of r                                                      block and a decide during a
+      returns C1's older row.                                                                       merge
+R6    A record accepted in the cycle after a      high      Load, run and store phases. The store   Bench run across two tiles
+      superblock end with ``store`` opens a                 flag stops dispatch, the store sends    with a record offered in
+      branch and blocks the load, and a context             all 256 rows, and only then are rows    every cycle at the boundary
+      load can overwrite B0 before the store has            loaded (7).
+      read it.
+R7    With a toggle crossing, an APB reset alone  high      A four-phase request and acknowledge    Bench runs resetting each
+      after one lambda write clears the request             whose reset values make no edge, with   domain alone after one and
+      toggle, and the core takes the change as a            the core's reset state synchronized     two lambda writes and in
+      new write of zero.                                    into ``pclk`` and answered by           mid-write
+                                                            ``apb_pslverr`` (8.2, 8.3).
+R8    A duplicated record reopens a finished      medium    A decide closes its level, and a        Bench run with a lost branch
+      tag. That branch never ends, and the next             branch still open is closed as a loser  end and a duplicated record
+      decide of its level waits for it forever.             with the sticky error (4.3).
+R9    The four candidates of a block start on     high      One read serves every lane that asks    Directed run with four
+      the same rows, all newest in one                      one bank for the same row in one        same-row misses,
+      single-port bank, and are served one read             cycle (4.2). The warm-row rate stays    ``search_rate_milli``
+      per cycle, which halves the rate of                   the sustained-rate measure, and the
+      partition-search traffic.                             depth-first rate is reported beside
+                                                            it (9.1).
+R10   Four SPLIT ancestors and four 8x8           high,     None beyond the rule, because the       ``search_rate_milli``,
+      candidates fill the eight pool banks. The   partly    bank count is fixed by the              reported with its cause
+      fourth candidate of each leaf block waits   fixed     requirements. The producer sends the
+      for the previous winner's fold, and lanes             shortest candidate last, lanes above
+      beyond four add nothing at the two deepest            four serve the upper levels, and the
+      levels.                                               sustained rate is measured on warm
+                                                            rows (5).
+R11   The version manager's 32 selects of 256:1   medium    The estimate is corrected, and          Cell count per unit of the
+      and its per-bit set and clear logic need              ``LANES`` is set on the measured count  first synthesis
+      about 16,000 cells, not 9,000, which puts             of the first synthesis (9.4).
+      the total near 57,000 at four lanes.
+R12   With one feed point per bump and bumps      medium    Each bump feeds the M9 straps under     IR run on the first
+      50 um apart, the macro rows at about                  its pad, and M8 and M9 are widened      floorplan
+      1.6 W/mm2 were estimated above the 2%                 over the macro rows (10.4).
+      drop limit.
+S1    Two records of candidate B still wait in    high      A decide takes effect in stream order   Directed bench run (see
+      lane 1's FIFO when candidate C's last                 and waits for every record accepted     tb/pse_tb.sv)
+      record, carrying the decide, reaches the              before it in every lane. Only a branch
+      cost unit through lane 2. B's cost is                 whose end does not precede it, and
+      compared without them, and B's bank is                undecided deeper branches, are closed
+      cleared with two writes still to come.                as losers (4.3).
+S2    A SPLIT branch at level 2 ends with its     high      A record that opens a branch is held    Directed bench run (see
+      last write still in stage W when its first            in dispatch until its parent has        tb/pse_tb.sv)
+      child at level 3 opens, and the child's               closed and every earlier decide has
+      view reads the row before that write. A               finished its rollback and re-tag, and
+      child opened while an earlier decide is               only then is its view set (4.3).
+      still re-tagging its winner misses the
+      winner's bank altogether.
+S3    A lane's miss waits one cycle for a shared  high      A delayed read stalls the lookups       Directed bench run (see
+      bank that a merge copy holds. The next                behind it, so reads of one lane stay    tb/pse_tb.sv)
+      symbol, on the same row two cycles behind,            at least two cycles apart and the
+      now reads one cycle after it and reaches              forward and write-hold registers
+      stage A before the first result is in the             suffice (3.2).
+      forward register, so it adapts a stale
+      row.
+S4    A core reset pulse of two ``clk`` cycles    high      The core-in-reset flag of the ``pclk``  Directed bench run (see
+      falls between two ``pclk`` edges while a              side is a ``pse_reset_sync`` that       tb/pse_tb.sv)
+      ``LAMBDA`` write waits for its                        ``rst_n`` asserts and ``pclk``
+      acknowledge. The core forgets the request,            releases, so a pulse of any length
+      the ``pclk`` side never samples the reset,            drops the request and the access
+      and the access waits forever with                     completes with ``apb_pslverr`` (8.2).
+      ``apb_pready`` low.
+S5    At the picture's right edge only the left   high      Record bits 92:85 carry the block       Directed bench run (see
+      half of a superblock lies inside, and the             index, and the decision copies it from  tb/pse_tb.sv)
+      producer sends only the 64x64 blocks with             the record that carries the decide
+      Z-order indices 0 and 128. An index                   (6).
+      counted from the decisions gives the
+      second one index 64.
+S6    ``LAMBDA`` is written while the candidates  high      A lambda write goes to a pending        Directed bench run (see
+      of a 16x16 block are priced. Candidate A's            register that becomes active only       tb/pse_tb.sv)
+      cost is formed with the old lambda and                between superblocks (6).
+      candidate B's with the new one, and the
+      decide compares the two.
+====  ==========================================  ========  ======================================  ============================
+
+3 Suggestions not taken
+=======================
+
+Fixing ``LANES`` at 4 was proposed twice. The requirements let the lane count
+range from 3 to 6 by size with the throughput scaling to match, so the count
+of the first synthesis still decides it, and the pool limit of R10 is stated
+in the specification.
+
+A third candidate slot per beat was proposed. The record flags of R1 remove
+the need for it.
