@@ -337,8 +337,8 @@ Clock      Pin edge      Mode func      Mode shift
 Setup uncertainty is 33 ps and hold uncertainty 8 ps on both clocks in both
 modes. Mode ``func`` holds ``scan_en`` and ``test_mode`` at 0. Mode ``shift``
 holds both at 1 by case analysis. Setup is signed off at SS and hold at SS and
-FF, with 5% OCV and a further 10% derate on the SRAM views, which exist for
-the typical corner only.
+FF. The derate is 5% on cells and wires and 10% on the SRAM views, which
+exist for the typical corner only.
 
 8.2 Resets
 ----------
