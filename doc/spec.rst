@@ -130,10 +130,10 @@ adaptation from the registered row to the forward register is a loop of one
 cycle and must fit in one stage. The valid bit is set at stage L, so a later
 lookup already sees the row in the trial bank.
 
-A miss reads an ancestor bank or B0 instead of the trial bank. Without
-contention it keeps the same schedule and may spend up to three further
-cycles on a second lookup cycle or a wait for a shared bank, so it is written
-by E9.
+A miss reads an ancestor bank or B0 instead of the trial bank, on the same
+schedule when that bank is free. It may spend up to three further cycles on a
+second lookup cycle or a wait for a shared bank, and without contention from
+other requests it is written by E9.
 
 When a lane's read is delayed by a bank wait or a second lookup cycle, the
 lane stalls the lookups behind it by as many cycles, so that any two reads of
