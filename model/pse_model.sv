@@ -269,8 +269,8 @@ package pse_model_pkg;
     // Resets and APB
     // ---------------------------------------------------------------
 
-    function void reset();
-      if (phase != PHASE_LOAD || in_superblock || live.size() != 0)
+    function void reset(bit keep_base = 1);
+      if (!keep_base)
         forget_base();
       phase             = PHASE_LOAD;
       loads             = 0;
