@@ -171,7 +171,7 @@ A row holds eight 15-bit inverse-CDF entries and the adaptation counter.
 Entry i (0 to 7) is in bits 15i+14:15i, the counter (0 to 32) in bits
 125:120, and bits 127:126 are kept as they are. An alphabet of N <= 9 symbols
 uses entries 0 to N-2 of row ``row``. An alphabet of N >= 10 symbols also
-uses row ``row``+1, whose entries 0 to 6 hold entries 8 to 14, and the
+uses the next row (``row`` + 1), whose entries 0 to 6 hold entries 8 to 14, and the
 counter is the first row's. Entries past N-2 and all other bits are written
 back unchanged.
 
@@ -302,30 +302,25 @@ error.
 
 The registers are listed below. Counters are 32 bits and saturate.
 
-=======  =====================  ======  ==========  ===========================
-Offset   Name                   Access  Reset       Contents
-=======  =====================  ======  ==========  ===========================
-0x000    ID                     RO      0x5053_01xx 31:16 0x5053, 15:8 version
-                                                    1, 7:0 ``LANES``
-0x004    LAMBDA                 RW      0           15:0 pending lambda
-0x008    LAMBDA_ACTIVE          RO      0           15:0 active lambda
-0x00C    STATUS                 RO      0           5:0 error bits (section
-                                                    3.4), 9:8 phase, 16 idle
-0x010    ERROR_CLEAR            WO                  5:0 write 1 to clear
-0x014    COUNTER_CLEAR          WO                  any write clears 0x020 to
-                                                    0x040
-0x020    RECORDS                RO      0           records taken, not dropped
-0x024    DROPPED                RO      0           records dropped
-0x028    SYMBOLS                RO      0           symbols written (a two-row
-                                                    symbol counts once)
-0x02C    DECISIONS              RO      0           decisions sent
-0x030    MERGES                 RO      0           banks folded by the merge
-                                                    engine
-0x034    HIT_LATENCY_MAX        RO      0           longest hit latency
-0x038    MISS_LATENCY_MAX       RO      0           longest miss latency
-0x03C    DEPENDENT_GAP_MIN      RO      0xFFFF_FFFF shortest dependent gap
-0x040    CYCLES                 RO      0           core cycles since clear
-=======  =====================  ======  ==========  ===========================
+======  =================  ======  ===========  ================================================
+Offset  Name               Access  Reset        Contents
+======  =================  ======  ===========  ================================================
+0x000   ID                 RO      0x5053_01xx  31:16 0x5053, 15:8 version 1, 7:0 ``LANES``
+0x004   LAMBDA             RW      0            15:0 pending lambda
+0x008   LAMBDA_ACTIVE      RO      0            15:0 active lambda
+0x00C   STATUS             RO      0            5:0 error bits (section 3.4), 9:8 phase, 16 idle
+0x010   ERROR_CLEAR        WO                   5:0 write 1 to clear
+0x014   COUNTER_CLEAR      WO                   any write clears 0x020 to 0x040
+0x020   RECORDS            RO      0            records taken, not dropped
+0x024   DROPPED            RO      0            records dropped
+0x028   SYMBOLS            RO      0            symbols written (a two-row symbol counts once)
+0x02C   DECISIONS          RO      0            decisions sent
+0x030   MERGES             RO      0            banks folded by the merge engine
+0x034   HIT_LATENCY_MAX    RO      0            longest hit latency
+0x038   MISS_LATENCY_MAX   RO      0            longest miss latency
+0x03C   DEPENDENT_GAP_MIN  RO      0xFFFF_FFFF  shortest dependent gap
+0x040   CYCLES             RO      0            core cycles since clear
+======  =================  ======  ===========  ================================================
 
 ``STATUS`` bit 16 (idle) is high when no record, decide, merge or store is in
 progress and the decision queue is empty.
@@ -336,7 +331,8 @@ progress and the decision queue is empty.
 A write to ``LAMBDA`` sets the pending lambda. The pending value becomes the
 active lambda only between superblocks: after the level 0 decide that carries
 ``sb_end`` has formed its cost, and before the first cost of the next
-superblock is formed. Every cost of one superblock is therefore formed with
+superblock is formed. The time from a core reset to the first record counts
+as between superblocks. Every cost of one superblock is therefore formed with
 one lambda.
 
 9.4 Monitors
