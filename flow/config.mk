@@ -1,0 +1,84 @@
+# ----------------------------------------------------------------------
+# config.mk  Layout flow settings of pse
+# ----------------------------------------------------------------------
+
+PSE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PSE_FLOW := $(PSE_ROOT)/flow
+
+# ======================================================================
+# Design
+# ======================================================================
+
+export DESIGN_NAME         = pse
+export DESIGN_NICKNAME     = pse
+export PLATFORM            = asap7
+export WORK_HOME          ?= $(PSE_ROOT)/build/flow
+export PLATFORM_DIR       ?= $(PSE_ROOT)/build/kit/asap7
+
+export SYNTH_NETLIST_FILES ?= $(PSE_ROOT)/build/synth/pse.synth.v
+export SDC_FILE           ?= $(PSE_ROOT)/constraints/func.sdc
+
+export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# ======================================================================
+# Libraries and corners
+# ======================================================================
+
+# LVT first: it gives the flops and the clock buffers. RVT is read only
+# for the port driving cell of the constraints and is never placed.
+export ASAP7_USE_VT        = LVT SLVT RVT
+export CORNER              = WC
+export CORNERS             = slow fast
+export SLOW_LIB_FILES      = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ======================================================================
+# Floorplan
+# ======================================================================
+
+# Die and core from the synthesized area at 53% (flow/outline.tcl).
+# At RTL freeze the two boxes are written here and the include goes.
+export POST_SYNTH_TCL      = $(PSE_FLOW)/outline.tcl
+-include $(WORK_HOME)/outline.mk
+
+export MACRO_PLACEMENT_TCL = $(PSE_FLOW)/macros.tcl
+export POST_FLOORPLAN_TCL  = $(PSE_FLOW)/scan_swap.tcl
+export POST_MACRO_PLACE_TCL = $(PSE_FLOW)/pins.tcl
+export TAPCELL_TCL         = $(PSE_FLOW)/taps.tcl
+export PDN_TCL             = $(PSE_FLOW)/pdn.tcl
+export MACRO_ROWS_HALO_X   = 0.54
+export MACRO_ROWS_HALO_Y   = 0.54
+
+# Signals stay on M1 to M7; M8 and M9 carry the grid alone
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ======================================================================
+# Placement
+# ======================================================================
+
+export PLACE_DENSITY       ?= 0.60
+export GPL_TIMING_DRIVEN    = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(PSE_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL  = $(PSE_FLOW)/place_report.tcl
+
+# Scan chains of the pclk domain, as the constraints assign them
+export SCAN_PCLK_CHAINS ?= $(shell sed -n 's/^set pclk_chains *{\(.*\)}.*/\1/p' $(SDC_FILE))
+export SCAN_MAX_CHAIN   = 560
+
+# Synchronizer flops, which never end a chain
+export SCAN_SYNC_REGEX  = (^|[./])[^./]*sync[^./]*[./]
+
+# ======================================================================
+# Stage dependencies of the hooks
+# ======================================================================
+
+PSE_RESULTS = $(WORK_HOME)/results/asap7/pse/base
+$(PSE_RESULTS)/1_synth.odb: $(PSE_FLOW)/outline.tcl
+$(PSE_RESULTS)/2_1_floorplan.odb: $(PSE_FLOW)/scan_swap.tcl
+$(PSE_RESULTS)/2_2_floorplan_macro.odb: $(PSE_FLOW)/pins.tcl
+$(PSE_RESULTS)/3_3_place_gp.odb: $(PSE_FLOW)/scan_stitch.tcl $(PSE_FLOW)/timing_report.tcl
+$(PSE_RESULTS)/3_5_place_dp.odb: $(PSE_FLOW)/place_report.tcl $(PSE_FLOW)/timing_report.tcl

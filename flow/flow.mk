@@ -1,0 +1,90 @@
+# ----------------------------------------------------------------------
+# flow.mk  Floorplan and placement targets
+# ----------------------------------------------------------------------
+
+-include tools/layout.mk
+
+FLOW_DIR      = build/flow
+FLOW_RESULTS  = $(FLOW_DIR)/results/asap7/pse/base
+FLOW_REPORTS  = $(FLOW_DIR)/reports/asap7/pse/base
+FLOW_LOGS     = $(FLOW_DIR)/logs/asap7/pse/base
+FLOW_NETLIST ?= build/synth/pse.synth.v
+FLOW_SDC     ?= constraints/func.sdc
+FLOW_CORES   ?= 6
+OPENROAD     ?= openroad
+
+# The platform marks these unusable, but its list is overwritten by any
+# list from the design, so the flow's own goes on the command line.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFLQ* ICG*
+
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
+	SDC_FILE=$(abspath $(FLOW_SDC)) \
+	OPENROAD_EXE=$(shell command -v $(PNR_EXE)) \
+	NUM_CORES=$(FLOW_CORES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)" \
+	-o $(abspath $(FLOW_RESULTS))/1_2_yosys.v \
+	-o $(abspath $(FLOW_RESULTS))/1_2_yosys.sdc
+
+FLOW_TCL = $(wildcard flow/*.tcl)
+
+.PHONY: floorplan place picture check-layout place-def ir-floorplan
+
+# ======================================================================
+# Inputs
+# ======================================================================
+
+# The netlist and constraints enter the flow as its synthesis results
+# The netlist and constraints enter the flow as its synthesis results.
+# The flow is told never to remake them, so a new copy removes the
+# stage built from the old one.
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
+	mkdir -p $(FLOW_RESULTS)
+	cp $< $@
+	rm -f $(FLOW_RESULTS)/1_synth.odb
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
+	mkdir -p $(FLOW_RESULTS)
+	cp $< $@
+	rm -f $(FLOW_RESULTS)/1_synth.odb
+
+kit_ready:
+	@test -f build/kit/asap7/config.mk || { echo "build/kit/asap7 is missing: make kit"; exit 1; }
+
+# ======================================================================
+# Stages
+# ======================================================================
+
+floorplan: kit_ready $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc
+	$(FLOW_MAKE) floorplan
+
+place: floorplan
+	$(FLOW_MAKE) place
+	$(MAKE) --no-print-directory place-def
+
+# ======================================================================
+# Views and checks
+# ======================================================================
+
+# DEF of the placed design, for the early sign-off run and the checks
+place-def: $(FLOW_DIR)/pse.placed.def
+
+$(FLOW_DIR)/pse.placed.def: $(FLOW_RESULTS)/3_place.odb
+	FLOW_ODB=$< FLOW_DEF=$@ $(PNR_EXE) -exit -no_init flow/write_def.tcl > $(FLOW_LOGS)/write_def.log 2>&1
+
+$(FLOW_DIR)/pse.floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb
+	FLOW_ODB=$< FLOW_DEF=$@ $(PNR_EXE) -exit -no_init flow/write_def.tcl > $(FLOW_LOGS)/write_def_floorplan.log 2>&1
+
+picture: $(FLOW_DIR)/pse.placed.def
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_PNG=$(FLOW_DIR)/pse.placed.png \
+		$(OPENROAD) -no_init -gui -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
+	@echo "picture: $(FLOW_DIR)/pse.placed.png"
+
+check-layout: $(FLOW_DIR)/pse.placed.def
+	$(OPENROAD) -no_init -exit scripts/check_layout.tcl $< $(FLOW_RESULTS)/1_2_yosys.v
+
+# IR drop of the floorplan's grid and the feed points for sign-off
+ir-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+	FLOW_ODB=$< FLOW_DIR=$(FLOW_DIR) $(PNR_EXE) -exit -no_init -threads $(FLOW_CORES) \
+		flow/ir.tcl 2>&1 | tee $(FLOW_LOGS)/ir_floorplan.log
