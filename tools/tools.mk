@@ -1,0 +1,35 @@
+# ----------------------------------------------------------------------
+# tools.mk  Tool commands and options of the pse build
+# ----------------------------------------------------------------------
+
+# ======================================================================
+# Programs
+# ======================================================================
+
+GATESYN = gatesyn
+LAYPNR  = laypnr
+POPPY   = poppy
+EQCHECK = eqcheck
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+
+SYNTH_COMMAND = $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(SYNTH_SDC) \
+                $(SYNTH_DIR)/sources.f $(SLOW_LIBS)
+
+# ======================================================================
+# Equivalence
+# ======================================================================
+
+# The reference is the RTL without its scan outputs, which the scan
+# stitching takes over
+EQCHECK_REFERENCE = $(GATESYN) ref --top pse --threads $(THREADS) \
+                    $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+                    --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v \
+                    -f $(SYNTH_DIR)/sources.f
+
+EQCHECK_WALL_S = 3600
+EQCHECK_JOB    = python3 tools/eqcheck_job.py $(EQCHECK_DIR) $(EQCHECK_NETLIST) \
+                 $(SYNTH_DIR)/stages $(EQCHECK_WALL_S) $(THREADS) $(SLOW_LIBS)
+EQCHECK_RUN    = $(EQCHECK) --config job.yaml
