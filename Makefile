@@ -1,0 +1,119 @@
+# ----------------------------------------------------------------------
+# Makefile  Build of the pse block
+# ----------------------------------------------------------------------
+
+SHELL   = /bin/bash
+THREADS = 6
+
+.PHONY: all kit synth eqcheck check-withdrawn model bench place floorplan
+all: synth eqcheck
+
+# ======================================================================
+# Kit
+# ======================================================================
+
+KIT_DIR = $(CURDIR)/build/kit/asap7
+LIB_DIR = $(KIT_DIR)/lib/NLDM
+
+# The layout flow reads the platform from the run-time copy
+export PLATFORM_DIR = $(KIT_DIR)
+
+# Slow corner, LVT first for flops and clock gates, SLVT for critical
+# logic, RVT buffers for the port driver, SRAM last
+SLOW_LIBS = $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+            $(LIB_DIR)/fakeram_256x64.lib
+
+# A stage runs again when the content of its inputs changes, and every
+# stage ends with the check for withdrawn SRAM views
+kit:
+	@scripts/stamped.sh build/kit/asap7.sha256 build/kit/asap7/config.mk \
+	    "$(FLOW_HOME)/platforms/asap7 scripts/kit_setup.sh" \
+	    scripts/kit_setup.sh build/kit/asap7
+	@scripts/check_withdrawn.sh
+
+check-withdrawn:
+	@scripts/check_withdrawn.sh
+
+include tools/tools.mk
+
+# The layout stages come from flow/flow.mk and start from the kit copy and
+# the synthesized netlist. The netlist's date moves only when synthesis
+# writes a new one.
+ifneq ($(wildcard flow/flow.mk),)
+floorplan place: kit synth
+kit_ready: kit
+build/synth/pse.synth.v: synth ;
+else
+floorplan place:
+	@echo "$@: flow/flow.mk is missing"
+	@exit 1
+endif
+
+-include flow/flow.mk
+
+# ======================================================================
+# Synthesis
+# ======================================================================
+
+DESIGN_JSON   = design.json
+SYNTH_DIR     = build/synth
+SYNTH_SDC     = constraints/func.sdc
+SYNTH_NETLIST = $(SYNTH_DIR)/pse.synth.v
+UNITS         = pse_dispatch,pse_lane,pse_version,pse_bank,pse_cost,pse_context,pse_apb,pse_counters
+
+synth: kit
+	@mkdir -p $(SYNTH_DIR)
+	@python3 scripts/design_sources.py $(DESIGN_JSON) > $(SYNTH_DIR)/sources.f
+	@scripts/stamped.sh $(SYNTH_NETLIST).sha256 $(SYNTH_NETLIST) \
+	    "$(DESIGN_JSON) $$(sed 's/^+incdir+//; /^+/d' $(SYNTH_DIR)/sources.f) $(SYNTH_SDC) \
+	     /opt/signoff/sdc.tcl tools/synth.tcl build/kit/asap7.sha256 scripts/unit_cells.py" \
+	    bash -c '$(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	             python3 scripts/unit_cells.py $(SYNTH_DIR)/pse.hier.v pse $(UNITS) $(SLOW_LIBS) \
+	                 > $(SYNTH_DIR)/pse.units.txt'
+	@cat $(SYNTH_DIR)/pse.units.txt
+	@scripts/check_withdrawn.sh
+
+# ======================================================================
+# Equivalence
+# ======================================================================
+
+# The last netlist of the layout flow through global placement, unless it
+# is older than the synthesized one, which is then proved instead
+PLACE_NETLIST  ?= build/flow/pse.placed.v
+EQCHECK_DIR     = build/eqcheck
+EQCHECK_NETLIST = $(shell if [ $(PLACE_NETLIST) -nt $(SYNTH_NETLIST) ]; then echo $(PLACE_NETLIST); \
+                          else echo $(SYNTH_NETLIST); fi)
+
+eqcheck: synth
+	@mkdir -p $(EQCHECK_DIR)/in
+	@echo "eqcheck: $(EQCHECK_NETLIST) against the RTL"
+	@scripts/stamped.sh $(EQCHECK_DIR)/report.json.sha256 $(EQCHECK_DIR)/report.json \
+	    "$(EQCHECK_NETLIST) $(SYNTH_DIR)/stages $(DESIGN_JSON) \
+	     $$(sed 's/^+incdir+//; /^+/d' $(SYNTH_DIR)/sources.f) \
+	     tools/eqcheck.yaml.in tools/eqcheck_job.py build/kit/asap7.sha256" \
+	    bash -c 'rm -f $(EQCHECK_DIR)/report.json; \
+	             $(EQCHECK_REFERENCE) > $(EQCHECK_DIR)/reference.log 2>&1 || { tail -20 $(EQCHECK_DIR)/reference.log; exit 1; }; \
+	             $(EQCHECK_JOB) && cd "$$(realpath $(EQCHECK_DIR))" && \
+	             { $(EQCHECK_RUN) > run.log 2>&1; status=$$?; grep -h "Verdict" run.log; exit $$status; }'
+	@scripts/check_withdrawn.sh
+
+# ======================================================================
+# Hooks of the other stages
+# ======================================================================
+
+model:
+	@test -f model/protocol/run.sh || { echo "model: model/protocol/run.sh is missing"; exit 1; }
+	bash model/protocol/run.sh
+
+bench:
+	@test -f tb/run.sh || { echo "bench: tb/run.sh is missing"; exit 1; }
+	bash tb/run.sh
