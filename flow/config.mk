@@ -42,6 +42,7 @@ export FAST_LIB_FILES      = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export POST_SYNTH_TCL      = $(PSE_FLOW)/outline.tcl
 -include $(WORK_HOME)/outline.mk
 
+export PRE_FLOORPLAN_TCL   = $(PSE_FLOW)/dont_use.tcl
 export MACRO_PLACEMENT_TCL = $(PSE_FLOW)/macros.tcl
 export POST_FLOORPLAN_TCL  = $(PSE_FLOW)/scan_swap.tcl
 export POST_MACRO_PLACE_TCL = $(PSE_FLOW)/pins.tcl
@@ -78,7 +79,7 @@ export SCAN_SYNC_REGEX  = (^|[./])[^./]*sync[^./]*[./]
 
 PSE_RESULTS = $(WORK_HOME)/results/asap7/pse/base
 $(PSE_RESULTS)/1_synth.odb: $(PSE_FLOW)/outline.tcl
-$(PSE_RESULTS)/2_1_floorplan.odb: $(PSE_FLOW)/scan_swap.tcl
+$(PSE_RESULTS)/2_1_floorplan.odb: $(PSE_FLOW)/scan_swap.tcl $(PSE_FLOW)/dont_use.tcl
 $(PSE_RESULTS)/2_2_floorplan_macro.odb: $(PSE_FLOW)/pins.tcl
 $(PSE_RESULTS)/3_3_place_gp.odb: $(PSE_FLOW)/scan_stitch.tcl $(PSE_FLOW)/timing_report.tcl
 $(PSE_RESULTS)/3_5_place_dp.odb: $(PSE_FLOW)/place_report.tcl $(PSE_FLOW)/timing_report.tcl

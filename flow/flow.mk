@@ -29,7 +29,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_TCL = $(wildcard flow/*.tcl)
 
-.PHONY: floorplan place picture check-layout place-def ir-floorplan
+.PHONY: floorplan place picture check-layout check-layout-fault place-def ir power-sources
 
 # ======================================================================
 # Inputs
@@ -71,10 +71,12 @@ place: floorplan
 place-def: $(FLOW_DIR)/pse.placed.def
 
 $(FLOW_DIR)/pse.placed.def: $(FLOW_RESULTS)/3_place.odb
-	FLOW_ODB=$< FLOW_DEF=$@ $(PNR_EXE) -exit -no_init flow/write_def.tcl > $(FLOW_LOGS)/write_def.log 2>&1
+	FLOW_ODB=$< FLOW_DEF=$@ FLOW_VERILOG=$(FLOW_DIR)/pse.placed.v \
+		$(PNR_EXE) -exit -no_init flow/write_def.tcl > $(FLOW_LOGS)/write_def.log 2>&1
 
 $(FLOW_DIR)/pse.floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb
-	FLOW_ODB=$< FLOW_DEF=$@ $(PNR_EXE) -exit -no_init flow/write_def.tcl > $(FLOW_LOGS)/write_def_floorplan.log 2>&1
+	FLOW_ODB=$< FLOW_DEF=$@ FLOW_VERILOG=$(FLOW_DIR)/pse.floorplan.v \
+		$(PNR_EXE) -exit -no_init flow/write_def.tcl > $(FLOW_LOGS)/write_def_floorplan.log 2>&1
 
 picture: $(FLOW_DIR)/pse.placed.def
 	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_PNG=$(FLOW_DIR)/pse.placed.png \
@@ -82,9 +84,33 @@ picture: $(FLOW_DIR)/pse.placed.def
 	@echo "picture: $(FLOW_DIR)/pse.placed.png"
 
 check-layout: $(FLOW_DIR)/pse.placed.def
-	$(OPENROAD) -no_init -exit scripts/check_layout.tcl $< $(FLOW_RESULTS)/1_2_yosys.v
+	CHECK_DEF=$< CHECK_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v CHECK_SDC=$(FLOW_SDC) \
+		$(OPENROAD) -no_init -exit scripts/check_layout.tcl
 
-# IR drop of the floorplan's grid and the feed points for sign-off
-ir-floorplan: $(FLOW_RESULTS)/2_floorplan.odb
-	FLOW_ODB=$< FLOW_DIR=$(FLOW_DIR) $(PNR_EXE) -exit -no_init -threads $(FLOW_CORES) \
-		flow/ir.tcl 2>&1 | tee $(FLOW_LOGS)/ir_floorplan.log
+# IR drop of a stage's grid at the bump feed points (STAGE=2_floorplan
+# or 3_place)
+IR_STAGE ?= 2_floorplan
+ir: power-sources
+	FLOW_ODB=$(FLOW_RESULTS)/$(IR_STAGE).odb FLOW_IR_DIR=$(FLOW_DIR)/ir \
+		FLOW_LIB_DIR=build/kit/asap7/lib/NLDM FLOW_PLATFORM=build/kit/asap7 \
+		FLOW_SDC=$(FLOW_SDC) \
+		$(PNR_EXE) -exit -no_init -threads $(FLOW_CORES) flow/ir.tcl \
+		> $(FLOW_LOGS)/ir_$(IR_STAGE).log 2>&1
+	@cat $(FLOW_DIR)/ir/ir.txt
+
+# Feed points of the bumps, for sign-off's power sources
+power-sources: $(FLOW_RESULTS)/2_floorplan.odb
+	FLOW_ODB=$< FLOW_SOURCES=flow/power_sources.toml FLOW_IR_DIR=$(FLOW_DIR)/ir \
+		$(PNR_EXE) -exit -no_init \
+		flow/power_sources.tcl > $(FLOW_LOGS)/power_sources.log 2>&1
+	@tail -2 $(FLOW_LOGS)/power_sources.log
+
+# The check must fail on a layout with a pin on the wrong edge
+check-layout-fault: $(FLOW_DIR)/pse.placed.def
+	mkdir -p $(FLOW_DIR)/fault
+	python3 tests/faults/move_pin.py $< $(FLOW_DIR)/fault/pse.pin_moved.def
+	@if CHECK_DEF=$(FLOW_DIR)/fault/pse.pin_moved.def CHECK_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v \
+		CHECK_SDC=$(FLOW_SDC) $(OPENROAD) -no_init -exit scripts/check_layout.tcl \
+		> $(FLOW_DIR)/fault/check_layout.log 2>&1; then \
+		echo "check-layout-fault: the moved pin was not found"; exit 1; fi
+	@grep "FAIL  pin_edges" $(FLOW_DIR)/fault/check_layout.log

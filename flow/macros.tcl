@@ -143,9 +143,10 @@ foreach index [lsort -integer [dict keys $banks]] place $places {
     }
 
     # Pin channel holds no cells
-    set left_ux  [um [[[lindex $pair 0] getBBox] xMax]]
-    set right_lx [um [[[lindex $pair 1] getBBox] xMin]]
-    create_blockage -region [list $left_ux $y $right_lx [expr {$y + $macro_height}]]
+    set left_box  [[lindex $pair 0] getBBox]
+    set right_lx  [um [[[lindex $pair 1] getBBox] xMin]]
+    create_blockage -region [list [um [$left_box xMax]] [um [$left_box yMin]] \
+        $right_lx [um [$left_box yMax]]]
     puts [format "bank %d: %s MY, %s R0 at (%.3f %.3f)" $index \
         [[lindex $pair 0] getName] [[lindex $pair 1] getName] $x $y]
 }
