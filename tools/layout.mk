@@ -3,4 +3,5 @@
 # ----------------------------------------------------------------------
 
 # laypnr takes OpenROAD's command line, Tcl and flow scripts
-PNR_EXE ?= laypnr
+LAYPNR  ?= laypnr
+PNR_EXE  = $(LAYPNR)
