@@ -66,6 +66,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(PSE_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(PSE_FLOW)/place_report.tcl
 
+# ======================================================================
+# Final report
+# ======================================================================
+
+export PRE_FINAL_REPORT_TCL   = $(PSE_FLOW)/layer_rc.tcl
+
 # Scan chains of the pclk domain, as the constraints assign them
 export SCAN_PCLK_CHAINS ?= $(shell sed -n 's/^set pclk_chains *{\(.*\)}.*/\1/p' $(SDC_FILE))
 export SCAN_MAX_CHAIN   = 560

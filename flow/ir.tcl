@@ -18,9 +18,7 @@ read_liberty $lib_dir/fakeram_256x64.lib
 read_sdc $::env(FLOW_SDC)
 source $::env(FLOW_PLATFORM)/setRC.tcl
 
-# The platform gives M8 and M9 no resistance
-set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.0e-1
-set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.0e-1
+source [file join [file dirname [info script]] layer_rc.tcl]
 
 # ======================================================================
 # Loads

@@ -174,30 +174,48 @@ dict for {chain members} $chain_flops {
         set previous [[$flop findITerm QN] getNet]
     }
 
-    # Scan output: the tie of the RTL gives way to the last flop
+    # Scan output: the tie of the RTL gives way to the last flop. A port
+    # net that feeds other pins too keeps them, and the port gets a net
+    # of its own.
     set out_term [$block findBTerm "scan_out\[$chain\]"]
     set out_net [$out_term getNet]
-    foreach iterm [$out_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
-            set input [$driver findITerm A]
-            if {$input ne "NULL"} {
-                set tie_net [$input getNet]
-                $input disconnect
-                $input connect $previous
-                if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
-                    odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
-                    odb::dbNet_destroy $tie_net
-                }
+    set driver ""
+    set loads 0
+    if {$out_net ne "NULL"} {
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
             } else {
-                odb::dbInst_destroy $driver
-                set buffer [odb::dbInst_create $block $buffer_master scan_out_buf_$chain]
-                [$buffer findITerm A] connect $previous
-                [$buffer findITerm Y] connect $out_net
-                lassign [[lindex $members end] getLocation] last_x last_y
-                place_at $buffer $last_x $last_y
+                incr loads
             }
         }
+    }
+    set input [expr {$driver eq "" ? "NULL" : [$driver findITerm A]}]
+    if {$input ne "NULL" && $loads == 0} {
+        set tie_net [$input getNet]
+        $input disconnect
+        $input connect $previous
+        if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+            odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
+            odb::dbNet_destroy $tie_net
+        }
+    } else {
+        if {$out_net ne "NULL"} {
+            $out_term disconnect
+            if {$loads == 0} {
+                if {$driver ne ""} {
+                    odb::dbInst_destroy $driver
+                }
+                odb::dbNet_destroy $out_net
+            }
+        }
+        set out_net [odb::dbNet_create $block scan_out_net_$chain]
+        $out_term connect $out_net
+        set buffer [odb::dbInst_create $block $buffer_master scan_out_buf_$chain]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $out_net
+        lassign [[lindex $members end] getLocation] last_x last_y
+        place_at $buffer $last_x $last_y
     }
 
     set clock [clock_root [$first findITerm CLK]]
