@@ -292,9 +292,9 @@ asserted either takes full effect or none.
 Registers are 32 bits wide at word addresses on the APB (AMBA 3) protocol.
 ``ID`` is answered in the ``pclk`` domain. The others live in the core and
 are reached through a request and acknowledge crossing, so the access phase
-has wait states. An access to an unmapped address, a write to a read-only
-register or a read of a write-only one completes with ``apb_pslverr`` high
-and no effect. ``apb_prdata`` is zero except on a read that completes without
+has wait states. An access to an unmapped or unaligned address (``apb_paddr[1:0]`` not
+zero), a write to a read-only register or a read of a write-only one
+completes with ``apb_pslverr`` high and no effect. ``apb_prdata`` is zero except on a read that completes without
 error.
 
 9.2 Map
