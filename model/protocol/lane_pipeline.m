@@ -17,7 +17,7 @@ const
   -- Restrict the environment to one directed case: records M, A, B and C at
   -- cycles 0, 2, 4 and 6 on rows Z, X, Y and X, with X and Y in the trial bank,
   -- and the shared bank taken by another lane in M's read cycle.
-  ISSUE_CASE:   false;
+  DIRECTED_CASE: false;
 
   -- The write of a symbol whose read was delayed goes before a read of the
   -- trial bank, and that read waits a cycle.
@@ -101,7 +101,7 @@ begin
   since_load := 2;
   since_read := 2;
   last_contended := false;
-  if ISSUE_CASE then
+  if DIRECTED_CASE then
     cycle := 0;
   else
     undefine cycle;
@@ -144,14 +144,14 @@ end;
 
 function allowed(load: boolean; row: row_t; busy: boolean; second: boolean): boolean;
 begin
-  if !ISSUE_CASE then return true; end;
+  if !DIRECTED_CASE then return true; end;
   return !load & row = 0 & !second & busy = (cycle = 2);
 end;
 
 ruleset pattern: 0..7 do
 startstate "reset"
 begin
-  if ISSUE_CASE then
+  if DIRECTED_CASE then
     restart(3);
   else
     restart(pattern);
@@ -293,7 +293,7 @@ begin
   end;
 
   -- input register load at E0
-  if ISSUE_CASE then
+  if DIRECTED_CASE then
     offer := issued < SYMBOLS & cycle >= 2 * issued;
     offer_row := 0;
     if offer then offer_row := case_row(issued); end;
@@ -353,13 +353,13 @@ begin
   write := next_write;
   hold := next_hold;
   forward := next_forward;
-  if ISSUE_CASE & cycle < AGE_MAX then cycle := cycle + 1; end;
+  if DIRECTED_CASE & cycle < AGE_MAX then cycle := cycle + 1; end;
 end;
 end;
 
 ruleset pattern: 0..7 do
 rule "next run"
-  issued = SYMBOLS & empty() & (!ISSUE_CASE | pattern = 3)
+  issued = SYMBOLS & empty() & (!DIRECTED_CASE | pattern = 3)
 ==>
 begin
   restart(pattern);
@@ -374,7 +374,7 @@ liveness "the pipeline drains"
   empty();
 
 cover "a write waits in the write-hold register"
-  ISSUE_CASE | hold.valid;
+  DIRECTED_CASE | hold.valid;
 
 invariant "the forward register covers every held write on the row"
   (read.valid & hold.valid & hold.row = read.row)

@@ -74,25 +74,25 @@ check() {
 }
 
 # Version protocol
-check version            version.m pass
-check version_lost_end   version.m pass \
+check version                    version.m pass
+check version_lost_end           version.m pass \
   SUPERBLOCKS=1 LOST_END=true TILE_LIVENESS=true
-check version_no_d1      version.m "decide re-tags a bank that is not closed" \
+check version_decide_early       version.m "decide re-tags a bank that is not closed" \
   SUPERBLOCKS=1 STREAM_ORDER_DECIDE=false
-check version_no_d2      version.m "an open trial bank is in its own lane's view only" \
+check version_open_early         version.m "an open trial bank is in its own lane's view only" \
   SUPERBLOCKS=1 HOLD_OPEN=0
-check version_no_d2_decide version.m "read returns a value other than the stream-order reference" \
+check version_open_before_decide version.m "read returns a value other than the stream-order reference" \
   SUPERBLOCKS=1 HOLD_OPEN=1
 
 # Lane pipeline
-check lane               lane_pipeline.m pass
-check lane_case          lane_pipeline.m pass \
-  ISSUE_CASE=true
-check lane_case_no_d3    lane_pipeline.m "two writes meet at the trial bank port" \
-  ISSUE_CASE=true READ_SPACING=false
-check lane_no_d3         lane_pipeline.m "two writes meet at the trial bank port" \
+check lane                       lane_pipeline.m pass
+check lane_case                  lane_pipeline.m pass \
+  DIRECTED_CASE=true
+check lane_case_no_spacing       lane_pipeline.m "two writes meet at the trial bank port" \
+  DIRECTED_CASE=true READ_SPACING=false
+check lane_no_spacing            lane_pipeline.m "two writes meet at the trial bank port" \
   READ_SPACING=false
-check lane_read_first    lane_pipeline.m "hit written later than its bound" \
+check lane_read_first            lane_pipeline.m "hit written later than its bound" \
   STALLED_WRITE_FIRST=false
 
 if [ $failures -ne 0 ]; then
