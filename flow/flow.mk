@@ -14,8 +14,10 @@ FLOW_CORES   ?= 6
 OPENROAD     ?= openroad
 
 # The platform marks these unusable, but its list is overwritten by any
-# list from the design, so the flow's own goes on the command line.
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFLQ* ICG*
+# list from the design, so the flow's own goes on the command line. Flops
+# and latches stay LVT.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFLQ* ICG* \
+                DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \

@@ -19,6 +19,7 @@ set tns   [picoseconds [sta::total_negative_slack_cmd max]]
 set hold  [picoseconds [sta::worst_slack_cmd min]]
 
 set cells 0
+set slvt 0
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -28,6 +29,9 @@ foreach inst [$block getInsts] {
         set macro_area [expr {$macro_area + $area}]
     } elseif {![$master isFiller]} {
         incr cells
+        if {[string match *_ASAP7_75t_SL [$master getName]]} {
+            incr slvt
+        }
         set cell_area [expr {$cell_area + $area}]
     }
 }
@@ -43,6 +47,7 @@ puts $figures "hold_ps $hold"
 puts $figures "cells $cells"
 puts $figures [format "area_um2 %.1f" $cell_area]
 puts $figures [format "utilization_pct %.2f" $utilization]
+puts $figures [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
 close $figures
 
 # ======================================================================
@@ -58,13 +63,55 @@ puts $handle [format "%-16s %10s ps" "worst hold" $hold]
 puts $handle [format "%-16s %10d" cells $cells]
 puts $handle [format "%-16s %10.1f um2" "cell area" $cell_area]
 puts $handle [format "%-16s %10.2f %%" utilization $utilization]
+puts $handle [format "%-16s %10.1f %%" "SLVT share" [expr {100.0 * $slvt / $cells}]]
 close $handle
 
-report_checks -path_delay max -group_path_count 30 -endpoint_path_count 1 \
-    -format end >> $report
-report_checks -path_delay max -scenes fast -group_path_count 5 -format end >> $report
-report_checks -path_delay min -group_path_count 10 -format end >> $report
-report_checks -path_delay max -group_path_count 5 -fields {fanout capacitance slew} \
+# Worst setup paths of all groups, then the misses by unit
+set misses [find_timing_paths -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0]
+set rows {}
+foreach path $misses {
+    lappend rows [list [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+}
+set rows [lsort -real -index 0 $rows]
+
+proc unit_of {name} {
+    return [lindex [split [string map {/ .} $name] .] 0]
+}
+
+set handle [open $report a]
+puts $handle "\nWorst setup paths"
+puts $handle [format "%9s  %-60s %s" slack start end]
+foreach row [lrange $rows 0 29] {
+    lassign $row slack start end
+    puts $handle [format "%9.1f  %-60s %s" $slack $start $end]
+}
+
+set units [dict create]
+foreach row $rows {
+    lassign $row slack start end
+    set key "[unit_of $start] -> [unit_of $end]"
+    if {![dict exists $units $key]} {
+        dict set units $key [list 0 $slack]
+    }
+    lassign [dict get $units $key] count worst
+    dict set units $key [list [incr count] [expr {min($worst, $slack)}]]
+}
+puts $handle "\nSetup misses by unit (start -> end)"
+puts $handle [format "%-44s %9s %9s" units endpoints worst]
+foreach key [lsort -command {apply {{a b} {
+    upvar units units
+    expr {[lindex [dict get $units $a] 1] < [lindex [dict get $units $b] 1] ? -1 : 1}
+}}} [dict keys $units]] {
+    lassign [dict get $units $key] count worst
+    puts $handle [format "%-44s %9d %9.1f" $key $count $worst]
+}
+close $handle
+
+report_checks -path_delay min -group_path_count 10 -format summary >> $report
+report_checks -path_delay max -group_path_count 3 -fields {fanout capacitance slew} \
     -format full_clock >> $report
 
 utl::info FLW 940 "$stage: setup $setup ps, TNS $tns ps, hold $hold ps, $cells cells, [format %.2f $utilization]% utilization"
