@@ -31,7 +31,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_TCL = $(wildcard flow/*.tcl)
 
-.PHONY: floorplan place picture check-layout check-layout-fault place-def ir power-sources
+.PHONY: floorplan place picture check-layout check-layout-fault place-def ir power-sources run-row
 
 # ======================================================================
 # Inputs
@@ -116,3 +116,7 @@ check-layout-fault: $(FLOW_DIR)/pse.placed.def
 		> $(FLOW_DIR)/fault/check_layout.log 2>&1; then \
 		echo "check-layout-fault: the moved pin was not found"; exit 1; fi
 	@grep "FAIL  pin_edges" $(FLOW_DIR)/fault/check_layout.log
+
+# Rows of runs/runs.csv for the last placement (RUN=place-NNN NOTES=...)
+run-row:
+	@python3 flow/run_row.py $(RUN) $(FLOW_REPORTS) $(FLOW_LOGS) "$(NOTES)"

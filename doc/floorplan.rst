@@ -1,0 +1,239 @@
+..
+   ---------------------------------------------------------------------
+   floorplan.rst  Floorplan, power grid and scan of the pse layout
+   ---------------------------------------------------------------------
+
+==========================================
+Hitching-PSE floorplan
+==========================================
+
+1 Outline
+=========
+
+The die is a 1.2:1 rectangle, wider than tall, sized so that the synthesized
+cells and the 18 SRAM macros fill 53% of the core. The core sits 1.08 um (four
+rows) inside each die edge. Its height is a whole number of 0.27 um rows and
+its width a whole number of 0.054 um sites, so the core height h follows from
+
+   (1.2 (h + 2.16) - 2.16) h = (A_cells + A_macros) / 0.53
+
+and is rounded to the nearest row. The die width is then 1.2 times the die
+height. ``flow/outline.tcl`` makes this computation on the synthesized
+netlist, with the cell sizes of the LEF views, and writes the die and core
+boxes for the flow. At RTL freeze the two boxes are written into
+``flow/config.mk`` and stay fixed.
+
+The outline of the current netlist is derived below.
+
+=================================  ===============================================
+Item                               Value
+=================================  ===============================================
+Synthesized cells                  59,202 cells, 8,380.4 um2
+Macros                             18 x 16.72 x 42.0 um = 12,640.3 um2
+Core at 53%                        (8,380.4 + 12,640.3) um2 / 0.53 = 39,662 um2
+Core                               218.484 x 181.710 um (673 rows)
+Die                                220.644 x 183.870 um, 1.2000:1
+Starting utilization               52.95%
+=================================  ===============================================
+
+Of the core, the macros take 12,640 um2, the nine pin channels 3,780 um2 and
+the keep-out 625 um2. The cells therefore start at 37% of the rows that
+remain, which leaves room for the buffers of the read paths, the scan swap and
+the clock tree.
+
+2 Macros
+========
+
+2.1 Bank pairs
+--------------
+
+Each bank ``u_bank_N`` holds one ``pse_sram`` with two ``fakeram_256x64``
+macros, ``u_low`` (bits 63:0) and ``u_high`` (bits 127:64). All pins of the
+macro are on its west edge on M4, and it blocks M1 to M4. The low macro is
+placed mirrored (MY) on the west and the high macro unmirrored (R0) on the
+east, so that both pin edges face a 10 um channel between them. The channel
+holds a placement blockage and carries only the wires of the pins. A pair is
+2 x 16.72 + 10 = 43.44 um wide and 42.0 um tall, and pairs in a row stand
+1.08 um apart.
+
+``flow/macros.tcl`` finds the macros by the bank index in their path and the
+low or high half in their name, and places each pair from its slot. The
+placer moves a macro onto the M4 tracks, by at most 0.048 um.
+
+2.2 Arrangement
+---------------
+
+The pairs form a C that opens to the west, where dispatch meets the candidate
+pins. The slots are listed below, with x and y of the low macro's lower left
+corner in the outline of section 1.
+
+=======  ============  ============  ===========================================
+Bank     x (um)        y (um)        Slot
+=======  ============  ============  ===========================================
+B1       1.080         140.742       North row, west end
+B2       45.576        140.742       North row
+B0       90.072        140.742       North row, nearest the middle, under the
+                                     context pins
+B3       134.622       140.742       North row, east end, 17.6 um short of the
+                                     keep-out
+B4       1.080         1.080         South row, west end
+B5       45.576        1.080         South row
+B6       131.598       1.080         South row, east of the pin gap
+B7       176.094       1.080         South row, east end
+B8       176.094       88.790        East of the middle band, 10 um under the
+                                     north row
+=======  ============  ============  ===========================================
+
+The north row keeps to the west so that the keep-out needs no fifth column.
+The south row leaves a gap of 42.6 um at its middle for the APB, scan, clock
+and reset pins. Bank 8 stands flush with the east edge of the core, 10 um
+below the north row, so that the wires of banks 3 and 8 have a corridor
+between them. The 45.7 um of the east edge below bank 8 hold the decision
+pins.
+
+2.3 Keep-out and short rows
+---------------------------
+
+The monitor keep-out is the 25 x 25 um square in the north-east corner of the
+die. It holds a placement blockage and a routing obstruction on each layer
+from M1 to M9, so the power grid leaves a hole there, and no pin is placed
+within 2 um of it. The rows under it end at its west edge.
+
+Row pieces shorter than 14 um get no tap, so ``flow/taps.tcl`` removes every
+row piece under 14 um when the rows are cut at the macros. This removes the
+rows in the pin channels and between the pairs of a row, and would remove a
+piece between the north row and the keep-out if the outline shrank. Taps
+stand 25 um apart along each row.
+
+3 Pins
+======
+
+Each interface has one edge and a stretch of it, found from the macro places
+with 2 um of clearance at each end. The stretches are listed below.
+
+===========================================  ======  =========================  =====
+Ports                                        Edge    Stretch (um)               Layer
+===========================================  ======  =========================  =====
+``cand_*``                                   West    45.1 to 138.8, between     M4
+                                                     the macro rows
+``dec_*``                                    East    45.1 to 86.8, below bank   M4
+                                                     8
+``ctxld_*``, ``ctxst_*``                     North   92.1 to 131.5, over B0     M5
+``apb_*``, ``pclk``, ``presetn``,            South   91.0 to 129.6, in the gap  M5
+``scan_*``, ``test_mode``, ``clk``,                  of the south row
+``rst_n``
+===========================================  ======  =========================  =====
+
+Within its stretch the placer orders the pins by their connections, and the
+pins are then fixed, so that the placement stage leaves them.
+
+4 Power grid
+============
+
+4.1 Layers
+----------
+
+The grid runs from the rails to the supply pins on M9. Its layers are listed
+below, with the width of each strap and the pitch of a VDD and VSS pair.
+
+=======  ===========  =========  ===========  ===========================================
+Layer    Direction    Width      Pair pitch   Use
+=======  ===========  =========  ===========  ===========================================
+M1, M2   Along rows   0.018 um   0.54 um      Rails
+M5       Vertical     0.12 um    2.7 um       Straps down to the rails, also over the
+                                              macros to their M4 stripes
+M6       Horizontal   0.288 um   5.4 um       Straps
+M7       Vertical     0.544 um   10.8 um      Straps, 14% of the layer, the rest for
+                                              signals
+M8       Horizontal   2.0 um     6.0 um       Over the north and south macro rows
+M8       Horizontal   1.6 um     12.0 um      Middle band
+M9       Vertical     2.0 um     12.0 um      Supply pins of the block
+=======  ===========  =========  ===========  ===========================================
+
+M8 and M9 carry no signals, and 2.0 um is the widest strap that the rules of
+M8 and M9 allow, so the macro rows get their extra metal from a denser M8. The
+vias between M6 and M7 use a cut pitch of 0.078 um and those between M8 and M9
+one of 0.114 um, which keep the cut spacing of the rule deck. A macro grid
+puts M5 straps at a 2.7 um pitch over each SRAM and joins them to its M4
+supply stripes and to the M6 straps.
+
+4.2 Feed points
+---------------
+
+The grid is fed at the chip's bumps and not along whole straps. Each rail's
+bumps stand 50 um apart, VDD at (25 + 50i, 25 + 50j) um and VSS at
+(50 + 50i, 50 + 50j) um from the die's lower left corner. A bump feeds every
+M9 strap of its rail under its 16 um pad, at three heights 6 um apart. With
+the 12 um pitch, every pad covers at least one strap of its rail.
+``flow/power_sources.tcl`` reads the straps from the floorplan and writes the
+feed points as ``flow/power_sources.toml`` for the sign-off power sources,
+and as source files for the flow's own drop analysis.
+
+4.3 Static IR drop
+------------------
+
+The drop must stay under 2% of the 0.70 V typical supply on each rail, at 1.5
+mW for each SRAM. The results of ``make ir`` are listed below.
+
+=========================================  ===========  ===========  =========
+Case                                       VDD          VSS          Power
+=========================================  ===========  ===========  =========
+Floorplan, 18 SRAMs at 1.5 mW              3.35 mV,     4.74 mV,     27 mW
+                                           0.48%        0.68%
+Placed, SRAMs and cells at the default     21.65 mV,    23.27 mV,    100 mW
+activity of the timer (estimate)           3.09%        3.32%
+=========================================  ===========  ===========  =========
+
+The SRAM load passes with a margin of a factor of three. With the cells at the
+timer's default activity, the drop stays under 1% except over one dense
+cluster of cost-unit logic by the south pin gap, where it reaches 3.1%. That
+case is an estimate, since the activity is not the workload's, and it is
+judged again at sign-off with the workload's power (run record ir-001).
+
+5 Scan
+======
+
+5.1 Swap
+--------
+
+ASAP7 scan flops have a QN output only, so every chain inverts. After the
+floorplan, ``flow/scan_swap.tcl`` replaces each ``DFFHQNx*`` by the
+``SDFHx*`` of the same drive and flavour, with the scan enable on ``scan_en``.
+A flop with a Q output would get an ``SDFH`` and an inverter, but the netlist
+has none. Flops with an asynchronous reset are found only in the reset
+synchronizers and have no scan twin, so they are kept.
+
+5.2 Chains
+----------
+
+After global placement, ``flow/scan_stitch.tcl`` sorts the scan flops of each
+clock along a snake over bands 10 um tall and cuts the snake into equal
+chains. The chains of ``pclk`` are those that the constraints assign to it
+(``pclk_chains``), and the others take the ``clk`` flops. A chain ends on the
+flop nearest its end that is not in a synchronizer, and its scan input and
+output pass through buffers of their own. The scan enable reaches every flop
+and clock gate through the buffer tree of the placement repair.
+
+The chains of the current netlist are listed below.
+
+=========  ========  ==========  ==================
+Chains     Clock     Flops       Longest chain
+=========  ========  ==========  ==================
+0 to 18    ``clk``   9,510       501
+19         ``pclk``  70          70
+=========  ========  ==========  ==================
+
+A chain may hold at most 600 flops, and the flow stops at more than 560.
+
+6 Checks
+========
+
+``make check-layout`` runs ``scripts/check_layout.tcl`` on the DEF of the
+placed design and on the flow's settings, and exits non-zero on any miss. It
+checks the outline and the starting utilization, the keep-out (cells, pins,
+blockage, obstructions on M1 to M9, wires), row pieces, pin edges and layers,
+the bank pairs (orientation, channel, blockage, C shape with B0 nearest the
+middle), the scan swap and chains (length, clock against the constraints,
+synchronizer ends, coverage), the scan enable tree and the routing layers.
+``make check-layout-fault`` moves one candidate pin to the north edge with
+``tests/faults/move_pin.py`` and requires the check to fail.
