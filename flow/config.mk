@@ -48,6 +48,7 @@ export POST_FLOORPLAN_TCL  = $(PSE_FLOW)/scan_swap.tcl
 export POST_MACRO_PLACE_TCL = $(PSE_FLOW)/pins.tcl
 export TAPCELL_TCL         = $(PSE_FLOW)/taps.tcl
 export PDN_TCL             = $(PSE_FLOW)/pdn.tcl
+export POST_PDN_TCL        = $(PSE_FLOW)/pdn_check.tcl
 export MACRO_ROWS_HALO_X   = 0.54
 export MACRO_ROWS_HALO_Y   = 0.54
 
@@ -87,5 +88,6 @@ PSE_RESULTS = $(WORK_HOME)/results/asap7/pse/base
 $(PSE_RESULTS)/1_synth.odb: $(PSE_FLOW)/outline.tcl
 $(PSE_RESULTS)/2_1_floorplan.odb: $(PSE_FLOW)/scan_swap.tcl $(PSE_FLOW)/dont_use.tcl
 $(PSE_RESULTS)/2_2_floorplan_macro.odb: $(PSE_FLOW)/pins.tcl
+$(PSE_RESULTS)/2_4_floorplan_pdn.odb: $(PSE_FLOW)/pdn_check.tcl
 $(PSE_RESULTS)/3_3_place_gp.odb: $(PSE_FLOW)/scan_stitch.tcl $(PSE_FLOW)/timing_report.tcl
 $(PSE_RESULTS)/3_5_place_dp.odb: $(PSE_FLOW)/place_report.tcl $(PSE_FLOW)/timing_report.tcl
