@@ -46,8 +46,8 @@ check-withdrawn:
 include tools/tools.mk
 
 # The layout stages come from flow/flow.mk and start from the kit copy and
-# the synthesized netlist. The netlist's date moves only when synthesis
-# writes a new one.
+# the synthesized netlist. The netlist keeps its date when synthesis
+# writes the same one again.
 ifneq ($(wildcard flow/flow.mk),)
 floorplan place: kit synth
 kit_ready: kit
@@ -76,7 +76,10 @@ synth: kit
 	@scripts/stamped.sh $(SYNTH_NETLIST).sha256 $(SYNTH_NETLIST) \
 	    "$(DESIGN_JSON) $$(sed 's/^+incdir+//; /^+/d' $(SYNTH_DIR)/sources.f) $(SYNTH_SDC) \
 	     /opt/signoff/sdc.tcl tools/synth.tcl build/kit/asap7.sha256 scripts/unit_cells.py" \
-	    bash -c '$(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	    bash -c 'cp -p $(SYNTH_NETLIST) $(SYNTH_NETLIST).previous 2>/dev/null; \
+	             $(SYNTH_COMMAND) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }; \
+	             cmp -s $(SYNTH_NETLIST) $(SYNTH_NETLIST).previous && touch -r $(SYNTH_NETLIST).previous $(SYNTH_NETLIST); \
+	             rm -f $(SYNTH_NETLIST).previous; \
 	             python3 scripts/unit_cells.py $(SYNTH_DIR)/pse.hier.v pse $(UNITS) $(SLOW_LIBS) \
 	                 > $(SYNTH_DIR)/pse.units.txt'
 	@cat $(SYNTH_DIR)/pse.units.txt
