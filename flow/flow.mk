@@ -80,10 +80,14 @@ $(FLOW_DIR)/pse.floorplan.def: $(FLOW_RESULTS)/2_floorplan.odb
 	FLOW_ODB=$< FLOW_DEF=$@ FLOW_VERILOG=$(FLOW_DIR)/pse.floorplan.v \
 		$(PNR_EXE) -exit -no_init flow/write_def.tcl > $(FLOW_LOGS)/write_def_floorplan.log 2>&1
 
+# The cells show only at 900 pixels or more, so a small copy for the
+# documents is scaled down from that
+PICTURE_WIDTH ?= 900
 picture: $(FLOW_DIR)/pse.placed.def
-	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_PNG=$(FLOW_DIR)/pse.placed.png \
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_PNG=$(FLOW_DIR)/pse.placed.png FLOW_PNG_WIDTH=$(PICTURE_WIDTH) \
 		$(OPENROAD) -no_init -gui -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
-	@echo "picture: $(FLOW_DIR)/pse.placed.png"
+	convert $(FLOW_DIR)/pse.placed.png -resize 600x -colors 32 $(FLOW_DIR)/pse.placed.small.png
+	@echo "picture: $(FLOW_DIR)/pse.placed.png, $(FLOW_DIR)/pse.placed.small.png"
 
 check-layout: $(FLOW_DIR)/pse.placed.def
 	CHECK_DEF=$< CHECK_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v CHECK_SDC=$(FLOW_SDC) \

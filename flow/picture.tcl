@@ -18,6 +18,6 @@ gui::set_display_controls "Nets/Ground" visible false
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-save_image -width 1000 \
+save_image -width $::env(FLOW_PNG_WIDTH) \
     -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
     [file normalize $::env(FLOW_PNG)]
