@@ -4,6 +4,8 @@
 # ----------------------------------------------------------------------
 """Print the runs.csv rows of one placement run.
 
+The area counts cells and macros, as synthesis does.
+
 Usage: run_row.py RUN REPORTS_DIR LOG_DIR NOTES
 """
 
@@ -30,5 +32,5 @@ for stage in ("global_place", "detail_place"):
         figures[key] = value
     row = [run, commit, stage, figures["wns_ps"], figures["tns_ps"], figures["hold_ps"],
            overflow if stage == "global_place" else "", "", figures["cells"],
-           figures["area_um2"], f'"{notes}"']
+           f'{float(figures["area_um2"]) + float(figures["macro_area_um2"]):.1f}', f'"{notes}"']
     print(",".join(row))

@@ -46,6 +46,7 @@ puts $figures "tns_ps $tns"
 puts $figures "hold_ps $hold"
 puts $figures "cells $cells"
 puts $figures [format "area_um2 %.1f" $cell_area]
+puts $figures [format "macro_area_um2 %.1f" $macro_area]
 puts $figures [format "utilization_pct %.2f" $utilization]
 puts $figures [format "slvt_pct %.1f" [expr {100.0 * $slvt / $cells}]]
 close $figures
