@@ -25,7 +25,9 @@ if log.exists():
     if found:
         overflow = found[-1]
 
-for stage in ("global_place", "detail_place"):
+for stage in ("global_place", "detail_place", "repair"):
+    if not (reports / f"pse_{stage}.figures").exists():
+        continue
     figures = {}
     for line in (reports / f"pse_{stage}.figures").read_text().splitlines():
         key, value = line.split(None, 1)
