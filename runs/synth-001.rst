@@ -123,13 +123,36 @@ repair in the layout flow.
 
 The netlist was proved equal to the RTL in about 30 s, with ``scan_en`` held
 at 0, both clocks listed and the scan outputs taken off both designs. The
+placed netlist of the same RTL, with scan flops swapped and chains
+stitched, was proved equal too. The
 RTL reads past the end of arrays in nine places (``pse_dispatch.sv`` lines
 383, 414 and 629, ``pse_version.sv`` lines 138, 177 and 294, ``pse_cost.sv``
 lines 203, 225 and 266), so an unknown value of the RTL was taken as a
 don't-care there. Arrays of 2^n entries or a default value would let the
 proof run without that allowance.
 
-6 Not checked
+6 Checks seen to fail
+=====================
+
+The withdrawn-view check was run once on a planted input. In a copy of the
+project whose kit had the stock 256x128 LEF put back by
+``tests/faults/withdrawn_view.sh``, it printed the lines below and exited
+with 1. It also failed on a netlist instance, a DEF component and a flow
+setting that named the stock platform, and exited with 2 without a kit copy.
+
+::
+
+   withdrawn: build/kit/asap7/lef/fakeram_256x128.lef (file name)
+   withdrawn: build/kit/asap7/lef/fakeram_256x128.lef
+   withdrawn: FAIL, fakeram_256x128 is still referenced
+
+The equivalence job was run twice on a damaged copy of the placed
+netlist. With every AND2 gate changed to an OR2 it found a difference at
+``apb_pready`` in 3 minutes and exited with 1. With a single AND2 changed it
+ended after 16 minutes without an answer (exit 2), because no reset is
+named in the job. ``make eqcheck`` fails on both, since only exit 0 passes.
+
+7 Not checked
 =============
 
 Timing here rests on ideal clocks and on a typical-only SRAM view with its
