@@ -32,4 +32,5 @@ EQCHECK_REFERENCE = $(GATESYN) ref --top pse --threads $(THREADS) \
 EQCHECK_WALL_S = 3600
 EQCHECK_JOB    = python3 tools/eqcheck_job.py $(EQCHECK_DIR) $(EQCHECK_NETLIST) \
                  $(SYNTH_DIR)/stages $(EQCHECK_WALL_S) $(THREADS) $(SLOW_LIBS)
-EQCHECK_RUN    = $(EQCHECK) --config job.yaml
+EQCHECK_RUN    = { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+                   grep -h "Verdict" run.log; exit $$status; }
