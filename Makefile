@@ -105,8 +105,7 @@ eqcheck: synth
 	     tools/eqcheck.yaml.in tools/eqcheck_job.py build/kit/asap7.sha256" \
 	    bash -c 'rm -f $(EQCHECK_DIR)/report.json; \
 	             $(EQCHECK_REFERENCE) > $(EQCHECK_DIR)/reference.log 2>&1 || { tail -20 $(EQCHECK_DIR)/reference.log; exit 1; }; \
-	             $(EQCHECK_JOB) && cd "$$(realpath $(EQCHECK_DIR))" && \
-	             { $(EQCHECK_RUN) > run.log 2>&1; status=$$?; grep -h "Verdict" run.log; exit $$status; }'
+	             $(EQCHECK_JOB) && cd "$$(realpath $(EQCHECK_DIR))" && $(EQCHECK_RUN)'
 	@scripts/check_withdrawn.sh
 
 # ======================================================================
