@@ -3,3 +3,6 @@ synth-001,ddce913,synthesis,-709,-1092325,,,,59202,20763.9,"LANES 4; 9586 flops;
 place-001,b69da68,global_place,-617.5,-347765.2,9.2,0.0987,,69290,22343.6,"first placement; 17 layout checks pass; misses in merge row search, lambda product, lane rate sum"
 place-001,b69da68,detail_place,-593.9,-341467.4,9.3,,,69297,22344.3,"first placement; 17 layout checks pass; misses in merge row search, lambda product, lane rate sum"
 ir-001,b69da68,floorplan,,,,,,,,"static drop at 1.5 mW per SRAM: VDD 0.48%, VSS 0.68%; placed estimate 3.1% and 3.3% at default activity"
+place-002,0df0fa0,global_place,-617.5,-347765.2,9.2,0.0987,,69290,22343.6,"setup repair after detailed placement; scan enable tree kept; merge row search, lambda product, lane stage A still miss"
+place-002,0df0fa0,detail_place,-593.9,-341467.4,9.3,,,69297,22344.3,"setup repair after detailed placement; scan enable tree kept; merge row search, lambda product, lane stage A still miss"
+place-002,0df0fa0,repair,-219.5,-56754.0,9.3,,,69281,22392.3,"setup repair after detailed placement; scan enable tree kept; merge row search, lambda product, lane stage A still miss"
