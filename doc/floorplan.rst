@@ -186,9 +186,10 @@ activity of the timer (estimate)           3.09%        3.32%
 
 The SRAM load passes with a margin of a factor of three. With the cells at the
 timer's default activity, the drop stays under 1% except over one dense
-cluster of cost-unit logic by the south pin gap, where it reaches 3.1%. That
-case is an estimate, since the activity is not the workload's, and it is
-judged again at sign-off with the workload's power (run record ir-001).
+cluster of cost-unit logic by the south pin gap, where it reaches 3.1%, and
+3.5% once the setup repair has sized the cells up (run place-002). That case
+is an estimate, since the activity is not the workload's, and it is judged
+again at sign-off with the workload's power (run ir-001).
 
 5 Scan
 ======
