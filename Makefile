@@ -119,3 +119,22 @@ model:
 bench:
 	@test -f tb/run.sh || { echo "bench: tb/run.sh is missing"; exit 1; }
 	bash tb/run.sh
+
+# ======================================================================
+# Sign-off and continuous integration
+# ======================================================================
+
+SIGNOFF     = signoff run signoff/pse.toml -j $(THREADS)
+SIGNOFF_OUT = build/signoff
+
+.PHONY: ci ci-function ci-early
+
+# Function checks on the sources, the flow through placement, its netlist
+# proved against the RTL, the early constraint run and the layout targets
+ci: ci-function place eqcheck ci-early check-layout
+
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+ci-early: place
+	$(SIGNOFF) --early build/flow/pse.placed.def --out $(SIGNOFF_OUT)/early
