@@ -52,9 +52,10 @@ export POST_PDN_TCL        = $(PSE_FLOW)/pdn_check.tcl
 export MACRO_ROWS_HALO_X   = 0.54
 export MACRO_ROWS_HALO_Y   = 0.54
 
-# Signals stay on M1 to M7; M8 and M9 carry the grid alone
+# Signals stay on M1 to M7; M8 and M9 carry the grid alone. Clock wires
+# run on M5 to M7, as the tree's wire estimate assumes.
 export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER     = M7
 
 # ======================================================================
@@ -66,6 +67,32 @@ export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(PSE_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(PSE_FLOW)/place_report.tcl
+
+# ======================================================================
+# Clock tree
+# ======================================================================
+
+# LVT buffers, skew bounded so that the tree does not trade it for slack.
+# The port budgets follow the built tree, so repair runs in the hook
+# after the constraints are read again.
+export PRE_CTS_TCL            = $(PSE_FLOW)/cts_prepare.tcl
+export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                                -root_buf BUFx16f_ASAP7_75t_L -max_skew 20
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PSE_FLOW)/cts_finish.tcl
+export PSE_SDC_FILE           = $(SDC_FILE)
+
+# Hold is repaired at both corners with a margin for the extraction
+export HOLD_SLACK_MARGIN      = 10
+export SETUP_SLACK_MARGIN     = 0
+
+# ======================================================================
+# Routing
+# ======================================================================
+
+export FASTROUTE_TCL          = $(PSE_FLOW)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(PSE_FLOW)/route_report.tcl
+export DETAILED_ROUTE_END_ITERATION = 64
 
 # ======================================================================
 # Final report
@@ -91,3 +118,5 @@ $(PSE_RESULTS)/2_2_floorplan_macro.odb: $(PSE_FLOW)/pins.tcl
 $(PSE_RESULTS)/2_4_floorplan_pdn.odb: $(PSE_FLOW)/pdn_check.tcl
 $(PSE_RESULTS)/3_3_place_gp.odb: $(PSE_FLOW)/scan_stitch.tcl $(PSE_FLOW)/timing_report.tcl
 $(PSE_RESULTS)/3_5_place_dp.odb: $(PSE_FLOW)/place_report.tcl $(PSE_FLOW)/timing_report.tcl
+$(PSE_RESULTS)/4_1_cts.odb: $(PSE_FLOW)/cts_prepare.tcl $(PSE_FLOW)/cts_finish.tcl $(PSE_FLOW)/timing_report.tcl
+$(PSE_RESULTS)/5_1_grt.odb: $(PSE_FLOW)/route_layers.tcl $(PSE_FLOW)/route_report.tcl

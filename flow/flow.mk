@@ -10,7 +10,7 @@ FLOW_REPORTS  = $(FLOW_DIR)/reports/asap7/pse/base
 FLOW_LOGS     = $(FLOW_DIR)/logs/asap7/pse/base
 FLOW_NETLIST ?= build/synth/pse.synth.v
 FLOW_SDC     ?= constraints/func.sdc
-FLOW_CORES   ?= 6
+FLOW_CORES   ?= 8
 OPENROAD     ?= openroad
 
 # The platform marks these unusable, but its list is overwritten by any
@@ -31,7 +31,8 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 FLOW_TCL = $(wildcard flow/*.tcl)
 
-.PHONY: floorplan place picture check-layout check-layout-fault place-def ir power-sources run-row
+.PHONY: floorplan place cts grt route final picture check-layout check-layout-fault place-def ir \
+        power-sources run-row final-views
 
 # ======================================================================
 # Inputs
@@ -65,12 +66,42 @@ place: floorplan
 	$(FLOW_MAKE) place
 	$(MAKE) --no-print-directory place-def
 
+cts: place
+	$(FLOW_MAKE) cts
+
+# Global routing alone, to judge congestion before detailed routing
+grt: cts
+	$(FLOW_MAKE) grt
+
+route: cts
+	$(FLOW_MAKE) route
+
+# Final database, DEF, netlist and GDS. The SRAMs have no layout and
+# stay black boxes in the GDS.
+final: route
+	$(FLOW_MAKE) finish
+	$(MAKE) --no-print-directory final-views
+
 # ======================================================================
 # Views and checks
 # ======================================================================
 
 # DEF of the placed design, for the early sign-off run and the checks
 place-def: $(FLOW_DIR)/pse.placed.def
+
+# Final views under the names that sign-off reads. The flow draws pins on
+# datatype 16 alone, and they are copied to 20 for the layout checks.
+final-views: $(FLOW_DIR)/pse.final.def $(FLOW_DIR)/pse.final.v $(FLOW_DIR)/pse.final.gds
+
+$(FLOW_DIR)/pse.final.def: $(FLOW_RESULTS)/6_final.def
+	cp $< $@
+
+$(FLOW_DIR)/pse.final.v: $(FLOW_RESULTS)/6_final.v
+	cp $< $@
+
+$(FLOW_DIR)/pse.final.gds: $(FLOW_RESULTS)/6_final.gds flow/gds_pins.py
+	klayout -zz -rd in_gds=$< -rd out_gds=$@ -r flow/gds_pins.py > $(FLOW_LOGS)/gds_pins.log 2>&1
+	@tail -1 $(FLOW_LOGS)/gds_pins.log
 
 $(FLOW_DIR)/pse.placed.def: $(FLOW_RESULTS)/3_place.odb
 	FLOW_ODB=$< FLOW_DEF=$@ FLOW_VERILOG=$(FLOW_DIR)/pse.placed.v \
