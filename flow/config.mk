@@ -18,6 +18,10 @@ export PLATFORM_DIR       ?= $(PSE_ROOT)/build/kit/asap7
 export SYNTH_NETLIST_FILES ?= $(PSE_ROOT)/build/synth/pse.synth.v
 export SDC_FILE           ?= $(PSE_ROOT)/constraints/func.sdc
 
+# The flow unsets SDC_FILE in its later stages, whose hooks read the
+# constraints again under this name
+export PSE_SDC_FILE         = $(SDC_FILE)
+
 export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
@@ -68,6 +72,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(PSE_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL  = $(PSE_FLOW)/place_report.tcl
 
+# The asynchronous resets are bounded by a maximum delay, not by an input
+# delay, and the placement checks accept them so
+export ASYNC_INPUTS           = rst_n presetn
+
 # ======================================================================
 # Clock tree
 # ======================================================================
@@ -80,7 +88,6 @@ export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L B
                                 -root_buf BUFx16f_ASAP7_75t_L -max_skew 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PSE_FLOW)/cts_finish.tcl
-export PSE_SDC_FILE           = $(SDC_FILE)
 
 # Hold is repaired at both corners with a margin for the extraction
 export HOLD_SLACK_MARGIN      = 10
@@ -117,6 +124,7 @@ $(PSE_RESULTS)/2_1_floorplan.odb: $(PSE_FLOW)/scan_swap.tcl $(PSE_FLOW)/dont_use
 $(PSE_RESULTS)/2_2_floorplan_macro.odb: $(PSE_FLOW)/pins.tcl
 $(PSE_RESULTS)/2_4_floorplan_pdn.odb: $(PSE_FLOW)/pdn_check.tcl
 $(PSE_RESULTS)/3_3_place_gp.odb: $(PSE_FLOW)/scan_stitch.tcl $(PSE_FLOW)/timing_report.tcl
-$(PSE_RESULTS)/3_5_place_dp.odb: $(PSE_FLOW)/place_report.tcl $(PSE_FLOW)/timing_report.tcl
+$(PSE_RESULTS)/3_5_place_dp.odb: $(PSE_FLOW)/place_report.tcl $(PSE_FLOW)/timing_report.tcl \
+                                 $(PSE_FLOW)/place_checks.tcl
 $(PSE_RESULTS)/4_1_cts.odb: $(PSE_FLOW)/cts_prepare.tcl $(PSE_FLOW)/cts_finish.tcl $(PSE_FLOW)/timing_report.tcl
 $(PSE_RESULTS)/5_1_grt.odb: $(PSE_FLOW)/route_layers.tcl $(PSE_FLOW)/route_report.tcl

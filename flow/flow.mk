@@ -32,7 +32,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_TCL = $(wildcard flow/*.tcl)
 
 .PHONY: floorplan place cts grt route final picture check-layout check-layout-fault place-def ir \
-        power-sources run-row final-views
+        power-sources run-row final-views place-checks-fault
 
 # ======================================================================
 # Inputs
@@ -152,6 +152,66 @@ check-layout-fault: $(FLOW_DIR)/pse.placed.def
 		echo "check-layout-fault: the moved pin was not found"; exit 1; fi
 	@grep "FAIL  pin_edges" $(FLOW_DIR)/fault/check_layout.log
 
+# The placement checks must stop a constraint on a missing port, an
+# untimed output and overlapping macros
+place-checks-fault: $(FLOW_RESULTS)/3_place.odb
+	FAULT_ODB=$< $(PNR_EXE) -exit -no_init tests/faults/place_checks.tcl \
+		> $(FLOW_LOGS)/place_checks_fault.log 2>&1
+	@grep "place_checks fault" $(FLOW_LOGS)/place_checks_fault.log
+	@grep -q "every fault stopped" $(FLOW_LOGS)/place_checks_fault.log
+
 # Rows of runs/runs.csv for the last placement (RUN=place-NNN NOTES=...)
 run-row:
 	@python3 flow/run_row.py $(RUN) $(FLOW_REPORTS) $(FLOW_LOGS) "$(NOTES)"
+
+# ======================================================================
+# Hand-off views
+# ======================================================================
+
+# Each corner is timed in a session of its own, so that no view takes
+# another corner's delays. The SRAM's typical view serves every corner.
+VIEWS_DIR = build/views
+VIEW_CORNERS = slow fast typical
+view_tag  = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
+view_libs = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_$(call view_tag,$(1))_*.lib* \
+                              $(LIB_DIR)/asap7sc7p5t_*_SLVT_$(call view_tag,$(1))_*.lib*)) \
+            $(LIB_DIR)/fakeram_256x64.lib
+view_run  = VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SDC=$(VIEWS_DIR)/nodrive.$(2).sdc \
+            VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_DIR=$(VIEWS_DIR) \
+            VIEW_LIBS="$(call view_libs,$(1))" VIEW_RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
+            $(PNR_EXE) -exit -no_init -threads $(FLOW_CORES) flow/views.tcl \
+            > $(VIEWS_DIR)/views_$(2)_$(1).log 2>&1 || { tail -5 $(VIEWS_DIR)/views_$(2)_$(1).log; exit 1; }
+
+VIEW_FILES = $(VIEWS_DIR)/pse.gds $(VIEWS_DIR)/pse.v $(VIEWS_DIR)/pse.def $(VIEWS_DIR)/pse.lef \
+             $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/pse.$(corner).lib) \
+             $(VIEWS_DIR)/pse.shift.slow.sdc
+
+.PHONY: views
+views: final
+	$(MAKE) --no-print-directory $(VIEW_FILES)
+	@ls -l $(VIEW_FILES) $(VIEWS_DIR)/*.spef
+
+# The constraints without the driving cell of the ports
+$(VIEWS_DIR)/nodrive.%.sdc: constraints/%.sdc
+	mkdir -p $(VIEWS_DIR)
+	grep -v '^set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/pse.%.lib: $(FLOW_RESULTS)/6_final.odb $(VIEWS_DIR)/nodrive.func.sdc flow/views.tcl
+	$(if $(filter slow,$*),VIEW_LEF=$(VIEWS_DIR)/pse.lef) $(call view_run,$*,func)
+
+$(VIEWS_DIR)/pse.lef: $(VIEWS_DIR)/pse.slow.lib
+
+$(VIEWS_DIR)/pse.shift.slow.sdc: $(FLOW_RESULTS)/6_final.odb $(VIEWS_DIR)/nodrive.shift.sdc flow/views.tcl
+	$(call view_run,slow,shift)
+
+$(VIEWS_DIR)/pse.gds: $(FLOW_DIR)/pse.final.gds
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/pse.v: $(FLOW_DIR)/pse.final.v
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/pse.def: $(FLOW_DIR)/pse.final.def
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@

@@ -44,3 +44,9 @@ estimate_parasitics -placement
 
 set ::pse_stage repair
 source [file join [file dirname [info script]] timing_report.tcl]
+
+# ======================================================================
+# Stage checks
+# ======================================================================
+
+source [file join [file dirname [info script]] place_checks.tcl]
