@@ -151,8 +151,12 @@ module pse_bank #(
   // -------------------------------------------------------------------
 
   // At most one owner of the port, so at most one write
+  logic [5:0] owner;
+
+  assign owner = {load_grant, store_grant, merge_write_grant, |read_grant, |write_grant, merge_read_grant};
+
   always_ff @(posedge clk) begin
-    assert ($onehot0({load_grant, store_grant, merge_write_grant, |read_grant, |write_grant, merge_read_grant}))
+    assert ((owner & (owner - 6'd1)) == '0)
       else $error("pse_bank: two port owners in one cycle");
   end
 
