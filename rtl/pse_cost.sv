@@ -98,7 +98,10 @@ module pse_cost
   logic [31:0]        product_distortion [LANES];
   logic [43:0]        product_next       [LANES];
   logic [44:0]        cost_sum           [LANES];
-  logic [39:0]        cost_formed        [LANES];
+  logic [LANES-1:0]   formed_valid;
+  logic [3:0]         formed_bank        [LANES];
+  logic [44:0]        formed_sum         [LANES];
+  logic [39:0]        formed_cost        [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     pse_lambda_mult u_mult (
@@ -123,11 +126,27 @@ module pse_cost
       end
     end
 
-    assign cost_sum[l]    = 45'(product[l]) + 45'(product_distortion[l]);
-    assign cost_formed[l] = (cost_sum[l] > 45'(COST_MAX)) ? COST_MAX : cost_sum[l][39:0];
+    assign cost_sum[l] = 45'(product[l]) + 45'(product_distortion[l]);
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        formed_valid[l] <= 1'b0;
+      end else begin
+        formed_valid[l] <= product_valid[l];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (product_valid[l]) begin
+        formed_bank[l] <= product_bank[l];
+        formed_sum[l]  <= cost_sum[l];
+      end
+    end
+
+    // Saturated on the way into the bank's cost
+    assign formed_cost[l] = (|formed_sum[l][44:40]) ? COST_MAX : formed_sum[l][39:0];
   end
 
-  assign busy = (|close_valid) | (|product_valid);
 
   // -------------------------------------------------------------------
   // Cost and split sum of each pool bank
@@ -145,8 +164,8 @@ module pse_cost
   for (genvar b = 1; b < BANKS; b++) begin : g_bank
     always_ff @(posedge clk) begin
       for (int l = 0; l < LANES; l++) begin
-        if (product_valid[l] && (product_bank[l] == 4'(b))) begin
-          base_cost[b] <= cost_formed[l];
+        if (formed_valid[l] && (formed_bank[l] == 4'(b))) begin
+          base_cost[b] <= formed_cost[l];
         end
       end
     end
@@ -154,7 +173,7 @@ module pse_cost
     always_ff @(posedge clk) begin
       if (open_valid && (open_bank == 4'(b))) begin
         split_sum[b] <= '0;
-      end else if (sum_add && (decide_parent == 4'(b))) begin
+      end else if (sum_add && (sum_parent == 4'(b))) begin
         split_sum[b] <= sum_added;
       end
     end
@@ -179,13 +198,21 @@ module pse_cost
   // Winner search
   // -------------------------------------------------------------------
 
-  // One bank a cycle: the first stage forms the total, the second
-  // compares it. Ties go to the lower tag.
+  // One bank a cycle: the first stage selects the bank, the second
+  // forms its total, the third compares it. Ties go to the lower tag.
   logic             searching;
+  logic             stage_valid;
+  logic [3:0]       stage_bank;
+  logic [39:0]      stage_base;
+  logic [39:0]      stage_split;
   logic             total_valid;
+  logic             compare_valid;
+  logic [3:0]       compare_bank;
+  logic [39:0]      compare_cost;
   logic [3:0]       total_bank;
-  logic [39:0]      total_cost;
   logic [40:0]      total_sum;
+  logic [40:0]      total_raw;
+  logic [39:0]      total_cost;
   logic             best_valid;
   logic [3:0]       best_bank;
   logic [39:0]      best_cost;
@@ -199,17 +226,20 @@ module pse_cost
   logic             forced;
   logic             sb_end;
 
-  assign total_sum = 41'(scan_base) + 41'(scan_split);
-  assign total_tag = bank_tag[total_bank*4 +: 4];
-  assign better    = ~best_valid | (total_cost < best_cost) | ((total_cost == best_cost) & (total_tag < best_tag));
-  assign finish    = searching & (scan_bank == 4'(BANKS)) & ~total_valid;
+  assign total_sum  = 41'(stage_base) + 41'(stage_split);
+  assign total_cost = total_raw[40] ? COST_MAX : total_raw[39:0];
+  assign total_tag = bank_tag[compare_bank*4 +: 4];
+  assign better    = ~best_valid | (compare_cost < best_cost) | ((compare_cost == best_cost) & (total_tag < best_tag));
+  assign finish    = searching & (scan_bank == 4'(BANKS)) & ~stage_valid & ~total_valid & ~compare_valid;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       searching   <= 1'b0;
       scan_bank   <= '0;
-      total_valid <= 1'b0;
-      best_valid  <= 1'b0;
+      stage_valid   <= 1'b0;
+      total_valid   <= 1'b0;
+      compare_valid <= 1'b0;
+      best_valid    <= 1'b0;
       decide_done <= 1'b0;
     end else begin
       decide_done <= finish;
@@ -222,8 +252,10 @@ module pse_cost
       end else if (searching && (scan_bank != 4'(BANKS))) begin
         scan_bank <= scan_bank + 4'd1;
       end
-      total_valid <= searching & (scan_bank != 4'(BANKS)) & candidates[scan_bank];
-      if (total_valid & better) begin
+      stage_valid <= searching & (scan_bank != 4'(BANKS)) & candidates[scan_bank];
+      total_valid   <= stage_valid;
+      compare_valid <= total_valid;
+      if (compare_valid & better) begin
         best_valid <= 1'b1;
       end
     end
@@ -237,11 +269,16 @@ module pse_cost
       forced     <= decide_forced;
       sb_end     <= decide_sb_end;
     end
-    total_bank <= scan_bank;
-    total_cost <= total_sum[40] ? COST_MAX : total_sum[39:0];
-    if (total_valid & better) begin
-      best_bank <= total_bank;
-      best_cost <= total_cost;
+    stage_bank  <= scan_bank;
+    stage_base  <= scan_base;
+    stage_split <= scan_split;
+    total_bank  <= stage_bank;
+    total_raw    <= total_sum;
+    compare_bank <= total_bank;
+    compare_cost <= total_cost;
+    if (compare_valid & better) begin
+      best_bank <= compare_bank;
+      best_cost <= compare_cost;
       best_tag  <= total_tag;
     end
   end
@@ -253,11 +290,31 @@ module pse_cost
   logic [40:0] parent_sum;
   logic [63:0] decision;
   logic [39:0] winner_cost;
+  logic [3:0]  sum_parent;
+  logic [39:0] sum_base;
+  logic [39:0] sum_winner;
+
+  // The winner's cost joins its parent's split sum a cycle after the
+  // search, from registered operands.
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sum_add <= 1'b0;
+    end else begin
+      sum_add <= finish & best_valid & (decide_parent != 4'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish) begin
+      sum_parent <= decide_parent;
+      sum_base   <= parent_split;
+      sum_winner <= winner_cost;
+    end
+  end
 
   assign winner_cost   = best_valid ? best_cost : COST_MAX;
-  assign parent_sum    = 41'(parent_split) + 41'(winner_cost);
+  assign parent_sum    = 41'(sum_base) + 41'(sum_winner);
   assign sum_added     = parent_sum[40] ? COST_MAX : parent_sum[39:0];
-  assign sum_add       = finish & best_valid & (decide_parent != 4'd0);
   assign set_between   = finish & sb_end;
   assign decide_winner = best_valid ? best_bank : 4'd0;
 
@@ -320,6 +377,7 @@ module pse_cost
     end
   end
 
+  assign busy          = (|close_valid) | (|product_valid) | (|formed_valid) | sum_add;
   assign decision_sent = dec_valid & dec_ready;
   assign queue_room    = (queue_count < 3'(QUEUE_DEPTH));
   assign queue_empty   = ~queue_valid & ~dec_valid;

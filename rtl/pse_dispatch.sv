@@ -71,7 +71,6 @@ module pse_dispatch
 
   localparam int BEAT_WIDTH  = SLOTS + 128 * SLOTS;
   localparam int QUEUE_DEPTH = 4;
-  localparam int SLOT_INDEX  = (SLOTS > 1) ? $clog2(SLOTS) : 1;
 
   localparam logic [1:0] STATE_NORMAL = 2'd0;
   localparam logic [1:0] STATE_DRAIN  = 2'd1;
@@ -92,12 +91,23 @@ module pse_dispatch
   // Beat buffer
   // -------------------------------------------------------------------
 
-  // Two beats deep, so that cand_ready can come from a flop and still
-  // admit a beat every cycle.
+  // A head register and a skid register, so that cand_ready can come
+  // from a flop and still admit a beat every cycle, and the records under
+  // test come straight from flops.
   logic                  beat_push;
   logic                  beat_pop;
   logic                  beat_valid;
   logic [BEAT_WIDTH-1:0] beat;
+  logic                  skid_valid;
+  logic [BEAT_WIDTH-1:0] skid;
+  logic [BEAT_WIDTH-1:0] incoming_beat;
+  logic                  head_load;
+  logic                  skid_load;
+  logic                  head_from_skid;
+  logic                  beat_shift;
+  logic [BEAT_WIDTH-1:0] shifted_beat;
+  logic                  head_clock;
+  logic                  skid_clock;
   logic [1:0]            beat_count;
   logic [1:0]            beat_count_next;
   logic [SLOTS-1:0]      keep;
@@ -107,23 +117,65 @@ module pse_dispatch
   logic                  store_block;
   logic                  store_block_next;
 
-  assign beat_push = cand_valid & cand_ready;
+  assign beat_push      = cand_valid & cand_ready;
+  assign incoming_beat  = {cand_keep, cand_data};
+  assign head_from_skid = beat_pop & skid_valid;
+  assign head_load      = head_from_skid | (beat_push & (~beat_valid | beat_pop)) | beat_shift;
+  assign skid_load      = beat_push & beat_valid & (skid_valid | ~beat_pop);
 
-  pse_fifo #(
-    .WIDTH  (BEAT_WIDTH),
-    .DEPTH  (2),
-    .PUSHES (1)
-  ) u_beats (
-    .clk        (clk),
-    .rst_n      (reset_n),
-    .scan_en    (scan_en),
-    .push       (beat_push),
-    .push_data  ({cand_keep, cand_data}),
-    .pop        (beat_pop),
-    .head_valid (beat_valid),
-    .head_data  (beat),
-    .count      (beat_count)
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      beat_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else begin
+      beat_valid <= (beat_valid & ~beat_pop) | skid_valid | beat_push;
+      skid_valid <= (skid_valid & ~beat_pop) | skid_load;
+    end
+  end
+
+  pse_clock_gate u_head_gate (
+    .clk     (clk),
+    .enable  (head_load),
+    .scan_en (scan_en),
+    .gclk    (head_clock)
   );
+
+  // A beat that is partly handled moves its remaining records down, so
+  // that the first record under test is always in slot 0.
+  always_ff @(posedge head_clock) begin
+    if (head_from_skid) begin
+      beat <= skid;
+    end else if (beat_shift) begin
+      beat <= shifted_beat;
+    end else begin
+      beat <= incoming_beat;
+    end
+  end
+
+  pse_clock_gate u_skid_gate (
+    .clk     (clk),
+    .enable  (skid_load),
+    .scan_en (scan_en),
+    .gclk    (skid_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid <= incoming_beat;
+  end
+
+  assign beat_count = 2'(beat_valid) + 2'(skid_valid);
+
+  always_comb begin
+    shifted_beat                         = '0;
+    shifted_beat[BEAT_WIDTH-1 -: SLOTS]  = keep >> consumed;
+    for (int s = 0; s < SLOTS; s++) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        if ((s + k < SLOTS) && (consumed == COUNT_WIDTH'(k))) begin
+          shifted_beat[s*128 +: 128] = record[(s + k) % SLOTS];
+        end
+      end
+    end
+  end
 
   assign keep = beat[BEAT_WIDTH-1 -: SLOTS];
 
@@ -322,7 +374,6 @@ module pse_dispatch
   // -------------------------------------------------------------------
 
   logic [1:0]             state;
-  logic [SLOT_INDEX-1:0]  slot;
   logic                   keep_ok;
   logic [COUNT_WIDTH-1:0] record_total;
   logic                   active;
@@ -379,7 +430,7 @@ module pse_dispatch
   always_comb begin
     parent_ready = 1'b1;
     for (int level = 1; level < 5; level++) begin
-      if (rec_level[slot] == 3'(level)) begin
+      if (rec_level[0] == 3'(level)) begin
         parent_ready = ~bank_open[split_bank[level-1]];
       end
     end
@@ -404,38 +455,38 @@ module pse_dispatch
       error_now[0] = 1'b1;
     end else if (active) begin
       // First record: every rule applies
-      if (field_error[slot]) begin
-        drop[slot]   = 1'b1;
+      if (field_error[0]) begin
+        drop[0]   = 1'b1;
         error_now[1] = 1'b1;
-      end else if (found[slot] && ended[slot]) begin
-        drop[slot]   = 1'b1;
+      end else if (found[0] && ended[0]) begin
+        drop[0]   = 1'b1;
         error_now[2] = 1'b1;
-      end else if (!found[slot]) begin
-        if ((rec_level[slot] != 3'd0) && !split_valid[rec_level[slot]-3'd1]) begin
-          drop[slot]   = 1'b1;
+      end else if (!found[0]) begin
+        if ((rec_level[0] != 3'd0) && !split_valid[rec_level[0]-3'd1]) begin
+          drop[0]   = 1'b1;
           error_now[3] = 1'b1;
         end else if ((open_count >= 4'(LANES)) || (undecided_count >= 4'(MAX_OPEN))) begin
-          drop[slot]   = 1'b1;
+          drop[0]   = 1'b1;
           error_now[4] = 1'b1;
         end else if (lane_available && bank_available && parent_ready && !open_valid) begin
           take_first       = 1'b1;
           opening          = 1'b1;
-          route[slot]      = 1'b1;
-          route_lane[slot] = free_lane;
+          route[0]      = 1'b1;
+          route_lane[0] = free_lane;
         end
-      end else if (queue_room[rec_lane[slot]] != '0) begin
+      end else if (queue_room[rec_lane[0]] != '0) begin
         take_first  = 1'b1;
-        route[slot] = 1'b1;
+        route[0] = 1'b1;
       end
 
       // Later records of the beat follow only while every record is a
       // plain continuation of an open branch.
       if (take_first) begin
-        lane_used[route_lane[slot]] = 3'd1;
+        lane_used[route_lane[0]] = 3'd1;
       end
-      chain = take_first & simple[slot];
+      chain = take_first & simple[0];
       for (int s = 0; s < SLOTS; s++) begin
-        if ((s > int'(slot)) && chain) begin
+        if ((s > 0) && chain) begin
           if (keep[s] && simple[s] && (lane_used[rec_lane[s]] < queue_room[rec_lane[s]])) begin
             route[s]               = 1'b1;
             lane_used[rec_lane[s]] = lane_used[rec_lane[s]] + 3'd1;
@@ -446,9 +497,9 @@ module pse_dispatch
       end
 
       // Nothing follows a record that ends the tile
-      if (take_first && rec_store[slot]) begin
+      if (take_first && rec_store[0]) begin
         for (int s = 0; s < SLOTS; s++) begin
-          if ((s > int'(slot)) && keep[s]) begin
+          if ((s > 0) && keep[s]) begin
             drop[s]      = 1'b1;
             error_now[1] = 1'b1;
           end
@@ -467,9 +518,10 @@ module pse_dispatch
     consumed = taken_now + dropped_now;
   end
 
-  assign beat_pop    = active & (~keep_ok | ((COUNT_WIDTH'(slot) + consumed) >= record_total));
-  assign first_bank  = opening ? free_bank : rec_bank[slot];
-  assign store_taken = take_first & rec_store[slot];
+  assign beat_pop    = active & (~keep_ok | (consumed >= record_total));
+  assign beat_shift  = active & keep_ok & ~beat_pop & (consumed != '0);
+  assign first_bank  = opening ? free_bank : rec_bank[0];
+  assign store_taken = take_first & rec_store[0];
 
   // -------------------------------------------------------------------
   // Table, lanes and decide sequence
@@ -500,7 +552,6 @@ module pse_dispatch
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       state           <= STATE_NORMAL;
-      slot            <= '0;
       entry_valid     <= '0;
       entry_ended     <= '0;
       entry_split     <= '0;
@@ -520,33 +571,27 @@ module pse_dispatch
       records_dropped <= dropped_now;
       error_set       <= error_now;
 
-      if (beat_pop) begin
-        slot <= '0;
-      end else begin
-        slot <= slot + SLOT_INDEX'(consumed);
-      end
-
       // Lanes free when their branch's last record has retired
       lane_busy <= lane_busy & ~lane_close;
 
       if (take_first) begin
         if (opening) begin
           entry_valid[free_bank]  <= 1'b1;
-          entry_ended[free_bank]  <= rec_end[slot];
-          entry_split[free_bank]  <= rec_split[slot];
-          entry_level[free_bank]  <= rec_level[slot];
-          entry_tag[free_bank]    <= rec_tag[slot];
+          entry_ended[free_bank]  <= rec_end[0];
+          entry_split[free_bank]  <= rec_split[0];
+          entry_level[free_bank]  <= rec_level[0];
+          entry_tag[free_bank]    <= rec_tag[0];
           entry_lane[free_bank]   <= free_lane;
           lane_busy[free_lane]    <= 1'b1;
-        end else if (rec_end[slot]) begin
-          entry_ended[rec_bank[slot]] <= 1'b1;
-          entry_split[rec_bank[slot]] <= rec_split[slot];
+        end else if (rec_end[0]) begin
+          entry_ended[rec_bank[0]] <= 1'b1;
+          entry_split[rec_bank[0]] <= rec_split[0];
         end
-        if (rec_split[slot]) begin
-          split_valid[rec_level[slot]] <= 1'b1;
-          split_bank[rec_level[slot]]  <= first_bank;
+        if (rec_split[0]) begin
+          split_valid[rec_level[0]] <= 1'b1;
+          split_bank[rec_level[0]]  <= first_bank;
         end
-        if (rec_decide[slot]) begin
+        if (rec_decide[0]) begin
           state <= STATE_DRAIN;
         end
       end
@@ -591,10 +636,10 @@ module pse_dispatch
 
   // Decide fields
   always_ff @(posedge clk) begin
-    if (take_first && rec_decide[slot]) begin
-      saved_level   <= rec_level[slot];
-      saved_sb_end  <= rec_sb_end[slot];
-      decide_block  <= rec_block[slot];
+    if (take_first && rec_decide[0]) begin
+      saved_level   <= rec_level[0];
+      saved_sb_end  <= rec_sb_end[0];
+      decide_block  <= rec_block[0];
     end
     if (state == STATE_DRAIN) begin
       decide_candidates <= candidates_now;
@@ -626,7 +671,7 @@ module pse_dispatch
     if (opening) begin
       open_bank   <= free_bank;
       open_lane   <= free_lane;
-      open_parent <= (rec_level[slot] == 3'd0) ? 4'd0 : split_bank[rec_level[slot]-3'd1];
+      open_parent <= (rec_level[0] == 3'd0) ? 4'd0 : split_bank[rec_level[0]-3'd1];
     end
   end
 

@@ -43,15 +43,31 @@ module pse_fifo #(
     end
   end
 
+  // The sums are formed from the registers alone, and the late push and
+  // pop only select among them.
+  logic [COUNT_WIDTH-1:0]   count_next;
+  logic [POINTER_WIDTH-1:0] write_next;
+
+  always_comb begin
+    count_next = pop ? (count - COUNT_WIDTH'(1)) : count;
+    write_next = write_pointer;
+    for (int k = 0; k < PUSHES; k++) begin
+      if (push[k]) begin
+        count_next = pop ? (count + COUNT_WIDTH'(k)) : (count + COUNT_WIDTH'(k + 1));
+        write_next = write_pointer + POINTER_WIDTH'(k + 1);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
       read_pointer  <= '0;
       count         <= '0;
     end else begin
-      write_pointer <= write_pointer + POINTER_WIDTH'(push_count);
+      write_pointer <= write_next;
       read_pointer  <= read_pointer + POINTER_WIDTH'(pop);
-      count         <= count + push_count - COUNT_WIDTH'(pop);
+      count         <= count_next;
     end
   end
 
@@ -59,13 +75,17 @@ module pse_fifo #(
   // Entries
   // -------------------------------------------------------------------
 
+  // The data of an entry depends on the write pointer alone, so that a
+  // late push only reaches the clock gate enables and the counters.
   always_comb begin
     for (int i = 0; i < DEPTH; i++) begin
+      logic [POINTER_WIDTH-1:0] offset;
+      offset        = POINTER_WIDTH'(i) - write_pointer;
       entry_load[i] = 1'b0;
-      entry_next[i] = '0;
+      entry_next[i] = push_data[WIDTH-1:0];
       for (int k = 0; k < PUSHES; k++) begin
-        if (push[k] && (POINTER_WIDTH'(write_pointer + POINTER_WIDTH'(k)) == POINTER_WIDTH'(i))) begin
-          entry_load[i] = 1'b1;
+        if (offset == POINTER_WIDTH'(k)) begin
+          entry_load[i] = push[k];
           entry_next[i] = push_data[k*WIDTH +: WIDTH];
         end
       end

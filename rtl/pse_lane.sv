@@ -72,6 +72,11 @@ module pse_lane
     logic [3:0] latency;
   } operation_t;
 
+  // 2 when the counter is above 31, 1 when above 15
+  function automatic logic [1:0] step_of(input logic [5:0] counter);
+    return {counter > 6'd31, (counter > 6'd15) & (counter <= 6'd31)};
+  endfunction
+
   function automatic logic [3:0] older(input logic [3:0] latency);
     return (latency == 4'hF) ? latency : latency + 4'd1;
   endfunction
@@ -94,6 +99,10 @@ module pse_lane
   logic         held_last;
   logic [4:0]   held_nsymbols;
   logic [3:0]   held_symbol;
+  logic         held_first;
+  logic [23:0]  held_coef_rate;
+  logic [31:0]  held_distortion;
+  logic         add_pending;
   logic         in_valid;
   logic         in_part;
   logic [7:0]   in_row;
@@ -121,9 +130,12 @@ module pse_lane
   );
 
   always_ff @(posedge in_clock) begin
-    held_last     <= incoming.last;
-    held_nsymbols <= incoming.nsymbols;
-    held_symbol   <= incoming.symbol;
+    held_last       <= incoming.last;
+    held_nsymbols   <= incoming.nsymbols;
+    held_symbol     <= incoming.symbol;
+    held_first      <= incoming.first;
+    held_coef_rate  <= incoming.coef_rate;
+    held_distortion <= incoming.distortion;
   end
 
   always_ff @(posedge clk) begin
@@ -250,8 +262,14 @@ module pse_lane
   logic             rr_valid;
   operation_t       rr_op;
   logic [127:0]     read_data;
+  logic [127:0]     row_read;
   logic [127:0]     rr_data;
+  logic [3:0]       rr_shift;
+  logic [1:0]       row_step;
+  logic [1:0]       held_step;
+  logic [2:0]       shift_sum;
   logic             rr_clock;
+  logic [127:0]     forward_data;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -279,6 +297,23 @@ module pse_lane
     end
   end
 
+  // A dependent symbol reads at least two cycles after its predecessor,
+  // so the predecessor's result is in the forward register one edge
+  // before the read register loads. Choosing it here keeps the select
+  // and the counter compare out of the adaptation loop.
+  assign row_read = rs_op.forward ? forward_data : read_data;
+
+  // Shift 4 + step + (N >= 4), where the second row of a wide alphabet
+  // reuses the first row's step
+  assign row_step  = rs_op.second_row ? held_step : step_of(row_read[125:120]);
+  assign shift_sum = 3'(row_step) + 3'(rs_op.many_symbols);
+
+  always_ff @(posedge clk) begin
+    if (rs_valid && rs_op.read && !rs_op.second_row) begin
+      held_step <= row_step;
+    end
+  end
+
   pse_clock_gate u_rr_gate (
     .clk     (clk),
     .enable  (rs_valid & rs_op.read),
@@ -287,36 +322,29 @@ module pse_lane
   );
 
   always_ff @(posedge rr_clock) begin
-    rr_data <= read_data;
+    rr_data  <= row_read;
+    rr_shift <= 4'b0001 << shift_sum;
   end
 
   // -------------------------------------------------------------------
   // Stage A
   // -------------------------------------------------------------------
 
-  // The adaptation from the read register or the forward register back
-  // into the forward register is the one-cycle loop of a dependent
-  // symbol on the same row.
-  logic [127:0] forward_data;
-  logic [127:0] adapt_in;
+  // The adaptation from the read register into the forward register is
+  // the one-cycle loop of a dependent symbol on the same row.
   logic [127:0] adapt_out;
-  logic [1:0]   count_step;
-  logic [1:0]   held_step;
   logic         adapt_load;
   logic         forward_clock;
 
-  assign adapt_in   = rr_op.forward ? forward_data : rr_data;
   assign adapt_load = rr_valid & rr_op.read;
 
   pse_adapt u_adapt (
-    .row_in          (adapt_in),
-    .second_row      (rr_op.second_row),
-    .entry_active    (rr_op.entry_active),
-    .entry_up        (rr_op.entry_up),
-    .many_symbols    (rr_op.many_symbols),
-    .held_count_step (held_step),
-    .count_step      (count_step),
-    .row_out         (adapt_out)
+    .row_in       (rr_data),
+    .second_row   (rr_op.second_row),
+    .entry_active (rr_op.entry_active),
+    .entry_up     (rr_op.entry_up),
+    .shift_select (rr_shift),
+    .row_out      (adapt_out)
   );
 
   pse_clock_gate u_forward_gate (
@@ -331,12 +359,6 @@ module pse_lane
   // earliest.
   always_ff @(posedge forward_clock) begin
     forward_data <= adapt_out;
-  end
-
-  always_ff @(posedge clk) begin
-    if (adapt_load && !rr_op.second_row) begin
-      held_step <= count_step;
-    end
   end
 
   // -------------------------------------------------------------------
@@ -412,8 +434,8 @@ module pse_lane
   logic [3:0]  exponent;
   logic [6:0]  normalized;
 
-  assign entry_previous = adapt_in[15*rr_op.prev_index +: 15];
-  assign entry_current  = adapt_in[15*rr_op.cur_index +: 15];
+  assign entry_previous = rr_data[15*rr_op.prev_index +: 15];
+  assign entry_current  = rr_data[15*rr_op.cur_index +: 15];
 
   always_ff @(posedge clk) begin
     if (adapt_load) begin
@@ -474,27 +496,30 @@ module pse_lane
   // Accumulators
   // -------------------------------------------------------------------
 
-  // Coefficient rate and distortion enter with the record, symbol rates
-  // as they leave the table. Both sums saturate.
+  // Coefficient rate and distortion are added in the cycle after the
+  // record enters, symbol rates as they leave the table. Both sums
+  // saturate.
   logic [28:0] rate_sum;
   logic [32:0] distortion_sum;
   logic [27:0] rate_total;
   logic [31:0] distortion_total;
   logic        starting;
 
-  assign starting       = record_pop & incoming.first;
+  assign starting       = add_pending & held_first;
   assign rate_sum       = 29'(starting ? 28'd0 : rate_total)
-                        + 29'(record_pop ? incoming.coef_rate : 24'd0)
+                        + 29'(add_pending ? held_coef_rate : 24'd0)
                         + 29'(x4_valid ? x4_rate : 13'd0);
   assign distortion_sum = 33'(starting ? 32'd0 : distortion_total)
-                        + 33'(record_pop ? incoming.distortion : 32'd0);
+                        + 33'(add_pending ? held_distortion : 32'd0);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       rate_total       <= '0;
       distortion_total <= '0;
       close_valid      <= 1'b0;
+      add_pending      <= 1'b0;
     end else begin
+      add_pending      <= record_pop;
       rate_total       <= rate_sum[28] ? {28{1'b1}} : rate_sum[27:0];
       distortion_total <= distortion_sum[32] ? {32{1'b1}} : distortion_sum[31:0];
       close_valid      <= x4_valid & x4_last;
@@ -505,7 +530,7 @@ module pse_lane
   assign close_distortion = distortion_total;
   assign close_bank       = own_bank;
 
-  assign idle = ~in_valid & ~rq_valid & ~rs_valid & ~rr_valid & ~wr_valid
+  assign idle = ~add_pending & ~in_valid & ~rq_valid & ~rs_valid & ~rr_valid & ~wr_valid
               & ~x1_valid & ~x2_valid & ~x3_valid & ~x4_valid & ~close_valid;
 
   // -------------------------------------------------------------------
@@ -557,6 +582,8 @@ module pse_lane
         else $error("pse_lane: adaptation overtakes a waiting write");
       assert (!(read_grant && !rq_valid))
         else $error("pse_lane: read grant without a request");
+      assert (!(rs_valid && rs_op.read && rs_op.forward && adapt_load))
+        else $error("pse_lane: forwarded row taken while the forward register loads");
     end
   end
 

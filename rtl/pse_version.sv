@@ -57,6 +57,21 @@ module pse_version
   localparam logic [1:0] STATE_CLOSED    = 2'd2;
   localparam logic [1:0] STATE_COMMITTED = 2'd3;
 
+  // Index of the lowest set bit, in two levels of four
+  function automatic logic [3:0] lowest_of_16(input logic [15:0] bits);
+    logic [3:0] quad_any;
+    logic [1:0] quad;
+    logic [3:0] quad_bits;
+    logic [1:0] position;
+    for (int q = 0; q < 4; q++) begin
+      quad_any[q] = |bits[4*q +: 4];
+    end
+    quad      = quad_any[0] ? 2'd0 : (quad_any[1] ? 2'd1 : (quad_any[2] ? 2'd2 : 2'd3));
+    quad_bits = bits[4*quad +: 4];
+    position  = quad_bits[0] ? 2'd0 : (quad_bits[1] ? 2'd1 : (quad_bits[2] ? 2'd2 : 2'd3));
+    return {quad, position};
+  endfunction
+
   // -------------------------------------------------------------------
   // Local reset
   // -------------------------------------------------------------------
@@ -197,6 +212,9 @@ module pse_version
   logic [ROWS-1:0]  child_map;
   logic             pending_any;
   logic [7:0]       next_row;
+  logic             candidate_valid;
+  logic [7:0]       candidate_row;
+  logic             candidate_load;
   logic             read_issued;
   logic             flight_valid;
   logic [7:0]       flight_row;
@@ -233,20 +251,36 @@ module pse_version
     end
   end
 
-  // Lowest pending row
+  // Lowest pending row, as sixteen groups of sixteen so that the search
+  // is a shallow tree. Every group finds its own lowest bit while the
+  // group itself is chosen, so the clear needs no second search. Only
+  // the candidate register reaches the banks.
+  logic [15:0] group_any;
+  logic [3:0]  group;
+  logic [3:0]  group_lowest [16];
+  logic [3:0]  bit_index;
+  logic [ROWS-1:0] next_clear;
+
   always_comb begin
-    next_row = '0;
-    for (int r = ROWS - 1; r >= 0; r--) begin
-      if (pending[r]) begin
-        next_row = 8'(r);
+    for (int g = 0; g < 16; g++) begin
+      group_any[g]    = |pending[16*g +: 16];
+      group_lowest[g] = lowest_of_16(pending[16*g +: 16]);
+    end
+    group     = lowest_of_16(group_any);
+    bit_index = group_lowest[group];
+    next_row  = {group, bit_index};
+    for (int g = 0; g < 16; g++) begin
+      for (int b = 0; b < 16; b++) begin
+        next_clear[16*g+b] = (group == 4'(g)) & (group_lowest[g] == 4'(b));
       end
     end
   end
 
-  assign pending_any        = |pending;
-  assign merge_read_request = (merge_active & pending_any) ? child : '0;
-  assign merge_read_row     = next_row;
+  assign pending_any        = |group_any;
+  assign merge_read_request = (merge_active & candidate_valid) ? child : '0;
+  assign merge_read_row     = candidate_row;
   assign read_issued        = |(merge_read_grant & child);
+  assign candidate_load     = merge_active & (~candidate_valid | read_issued);
 
   // Child data is taken in the cycle it leaves the macro
   always_comb begin
@@ -269,7 +303,7 @@ module pse_version
 
   assign merge_write_request = copy_valid ? (BANKS'(1) << target) : '0;
   assign merge_write_row     = copy_row;
-  assign merge_finish        = merge_active & ~pending_any & ~flight_valid & ~copy_valid;
+  assign merge_finish        = merge_active & ~pending_any & ~candidate_valid & ~flight_valid & ~copy_valid;
   assign merge_free          = merge_finish ? child : '0;
   assign merge_busy          = merge_active;
 
@@ -278,8 +312,10 @@ module pse_version
       merge_active <= 1'b0;
       child        <= '0;
       target       <= '0;
-      pending      <= '0;
-      flight_valid <= 1'b0;
+      pending         <= '0;
+      candidate_valid <= 1'b0;
+      candidate_row   <= '0;
+      flight_valid    <= 1'b0;
       flight_row   <= '0;
       copy_valid   <= 1'b0;
       copy_row     <= '0;
@@ -289,19 +325,22 @@ module pse_version
       merge_done <= merge_finish;
 
       if (merge_start) begin
-        merge_active <= 1'b1;
-        child        <= oldest;
-        target       <= parent[oldest_index];
-        pending      <= child_map;
+        merge_active    <= 1'b1;
+        child           <= oldest;
+        target          <= parent[oldest_index];
+        pending         <= child_map;
+        candidate_valid <= 1'b0;
       end else if (merge_finish) begin
         merge_active <= 1'b0;
         child        <= '0;
-      end else if (read_issued) begin
-        pending[next_row] <= 1'b0;
+      end else if (candidate_load) begin
+        candidate_valid <= pending_any;
+        candidate_row   <= next_row;
+        pending         <= pending & ~next_clear;
       end
 
       flight_valid <= read_issued;
-      flight_row   <= next_row;
+      flight_row   <= candidate_row;
       copy_valid   <= flight_valid;
       copy_row     <= flight_row;
 
