@@ -190,21 +190,24 @@ module pse_tb;
   int              pclk_rise_edges = 1000;
   bit              apb_judged;
 
-  always @(negedge rst_n) begin
-    core_fall_edges = 0;
-    core_reset_open = 1'b1;
+  int              loads_after_reset;
+  int              first_load_rise_edges;
+
+  // Drivers are flushed at once; the test offers new traffic from the
+  // third edge on, after the model has been reset.
+  function automatic void assert_core_reset();
+    rst_n             = 1'b0;
+    core_fall_edges   = 0;
+    core_reset_open   = 1'b1;
+    loads_after_reset = 0;
     cand_flush();
     ctxld_flush();
-  end
+  endfunction
 
-  always @(posedge rst_n)
+  function automatic void release_core_reset();
+    rst_n           = 1'b1;
     core_rise_edges = 0;
-
-  always @(negedge presetn)
-    pclk_fall_edges = 0;
-
-  always @(posedge presetn)
-    pclk_rise_edges = 0;
+  endfunction
 
   function automatic bit core_blocked();
     return (!rst_n && core_fall_edges >= 3) || (rst_n && core_rise_edges <= 2);
@@ -253,6 +256,7 @@ module pse_tb;
   bit              dec_ready_force_low;
 
   int              stored_rows;
+  int              stores_done;
   int              store_index;
   bit              ctxst_waiting;
   logic [135:0]    ctxst_held;
@@ -318,6 +322,7 @@ module pse_tb;
     if (store_index == 256) begin
       store_index     = 0;
       store_rows_seen = 1'b0;
+      stores_done++;
       model.store_done();
     end
   endfunction
@@ -370,6 +375,9 @@ module pse_tb;
         fail($sformatf("context row accepted in phase %0d", model.phase));
       if (loads_accepted == 0)
         first_load_cycle = cycle;
+      if (loads_after_reset == 0)
+        first_load_rise_edges = core_rise_edges;
+      loads_after_reset++;
       loads_accepted++;
       model.load(ctxld_addr, ctxld_data);
       load_presenting = 1'b0;
@@ -456,7 +464,9 @@ module pse_tb;
                    draw_ready(ctxst_ready_percent, ctxst_stall_percent, ctxst_stall_left);
 
     if (cycle > watchdog_cycles && !finishing) begin
-      fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+      fail($sformatf("watchdog: run still going after %0d cycles (%0d beats, %0d decisions, %0d rows to come, phase %0d, %0d loads queued)",
+                     watchdog_cycles, beats.size() + beat_loaded + beat_presenting, model.expect_decisions.size(),
+                     model.expect_rows.size(), model.phase, loads.size() + load_loaded + load_presenting));
       finish_run();
     end
   end
@@ -949,6 +959,1056 @@ module pse_tb;
   endtask
 
   // ===================================================================
+  // Shared pieces of the directed runs
+  // ===================================================================
+
+  localparam int GAP_NONE = -1;
+  localparam int GAP_ANY  = -2;
+
+  // A branch on a list of rows; row -1 gives a record without a symbol
+  function automatic void add_branch(ref record_t list[$], input int level, int tag, int rows[$],
+                                     int coef_max = 3000, int distortion_max = 60000);
+    foreach (rows[i])
+      list.push_back(symbol_record(random, level, tag, (rows[i] < 0) ? 0 : rows[i],
+                                   (rows[i] < 0) ? 0 : random.range(2, 9), coef_max, distortion_max));
+  endfunction
+
+  task automatic check_monitors(string what, int gap, bit hits, bit misses);
+    bit [31:0] hit;
+    bit [31:0] miss;
+    bit [31:0] dependent;
+    wait_idle(what);
+    reg_read(REG_HIT, hit);
+    reg_read(REG_MISS, miss);
+    reg_read(REG_GAP, dependent);
+    if (hit > 6 || (hits && hit == 0) || (!hits && hit != 0))
+      fail($sformatf("%s: HIT_LATENCY_MAX %0d", what, hit));
+    if (miss > 9 || (misses && miss == 0) || (!misses && miss != 0))
+      fail($sformatf("%s: MISS_LATENCY_MAX %0d", what, miss));
+    if (gap == GAP_NONE && dependent != 32'hFFFF_FFFF)
+      fail($sformatf("%s: DEPENDENT_GAP_MIN %0d with no same-row pair", what, dependent));
+    if (gap >= 0 && dependent != gap)
+      fail($sformatf("%s: DEPENDENT_GAP_MIN %0d, expected %0d", what, dependent, gap));
+    note($sformatf("%s: hit %0d miss %0d gap %0d", what, hit, miss, dependent));
+  endtask
+
+  // ===================================================================
+  // Test: pipeline
+  // ===================================================================
+
+  task automatic test_pipeline();
+    record_t list[$];
+    beat_t   group[$];
+    int      rows[$];
+    int      row;
+
+    start_tile();
+    set_lambda(5);
+
+    // Same-row symbols back to back, two a beat
+    list.delete();
+    add_branch(list, 0, 0, '{10});
+    send_records(list);
+    wait_drained("dependent warm-up");
+    clear_counters();
+    list.delete();
+    for (int i = 0; i < 24; i++)
+      rows.push_back(10);
+    add_branch(list, 0, 0, rows);
+    list[$] = decides(list[$], 0, 1);
+    send_records(list);
+    check_monitors("back-to-back same row", 2, 1, 0);
+
+    // Arrival gaps of 2, 3 and 4 cycles on one row and on two rows
+    for (int gap = 2; gap <= 4; gap++) begin
+      send_record(rec(0, 1, 20, 5, 1));
+      wait_drained("gap warm-up");
+      clear_counters();
+      for (int i = 0; i < 12; i++)
+        send_record((i == 11) ? decides(rec(0, 1, 20, 5, i % 5), 0, 1) : rec(0, 1, 20, 5, i % 5),
+                    (i == 0) ? 0 : gap - 1);
+      check_monitors($sformatf("gap %0d same row", gap), gap, 1, 0);
+
+      send_record(rec(0, 2, 21, 6, 2));
+      send_record(rec(0, 2, 22, 6, 3), 6);
+      wait_drained("gap warm-up");
+      clear_counters();
+      for (int i = 0; i < 12; i++)
+        send_record((i == 11) ? decides(rec(0, 2, 21 + i % 2, 6, i % 6), 0, 1) : rec(0, 2, 21 + i % 2, 6, i % 6),
+                    (i == 0) ? 0 : gap - 1);
+      check_monitors($sformatf("gap %0d two rows", gap), GAP_NONE, 1, 0);
+    end
+
+    // Mixed gaps of 1 to 4 cycles on two rows, one and two lanes
+    for (int variant = 0; variant < 4; variant++) begin
+      send_record(rec(0, 0, 24, 7, 1));
+      send_record(rec(0, 0, 25, 7, 2));
+      if (variant >= 2) begin
+        send_record(rec(0, 1, 24, 7, 3));
+        send_record(rec(0, 1, 25, 7, 4));
+      end
+      wait_drained("mixed warm-up");
+      clear_counters();
+      for (int i = 0; i < 40; i++) begin
+        row  = 24 + random.range(0, 1);
+        send_record(rec(0, (variant >= 2) ? i % 2 : 0, row, random.range(2, 9) > 1 ? 7 : 7, random.range(0, 6)),
+                    random.range(0, 3));
+      end
+      if (variant >= 2)
+        send_record(ends(rec(0, 1, 0, 0)));
+      send_record(decides(rec(0, 0, 0, 0), 0, 1));
+      check_monitors($sformatf("mixed gaps %0d", variant), GAP_ANY, 1, 0);
+    end
+
+    // Two-row symbols are not monitored but count once in SYMBOLS
+    clear_counters();
+    list.delete();
+    list.push_back(rec(0, 3, 30, 16, 9));
+    list.push_back(rec(0, 3, 30, 12, 11));
+    list.push_back(rec(0, 3, 29, 10, 0));
+    list.push_back(rec(0, 3, 254, 16, 15));
+    list.push_back(rec(0, 3, 254, 11, 3));
+    list.push_back(rec(0, 3, 120, 13, 12));
+    list.push_back(rec(0, 3, 121, 14, 7));
+    list.push_back(decides(rec(0, 3, 120, 15, 14), 0, 1));
+    send_records(list);
+    check_monitors("two-row only", GAP_NONE, 0, 0);
+    reg_expect(REG_SYMBOLS, 8, "two-row SYMBOLS");
+    model.clear_counters();
+    reg_write(REG_COUNTER_CLEAR, 1);
+
+    // Two-row symbols mixed with single-row ones on the second row
+    list.delete();
+    list.push_back(rec(0, 4, 40, 16, 3));
+    list.push_back(rec(0, 4, 41, 5, 2));
+    list.push_back(rec(0, 4, 40, 12, 10));
+    list.push_back(rec(0, 4, 41, 9, 8));
+    list.push_back(rec(0, 4, 40, 4, 0));
+    list.push_back(rec(0, 4, 39, 10, 9));
+    list.push_back(rec(0, 4, 40, 16, 15));
+    list.push_back(rec(0, 4, 41, 2, 1));
+    for (int i = 0; i < 30; i++) begin
+      row = 38 + random.range(0, 4);
+      list.push_back(rec(0, 4, row, random.chance(50) ? random.range(10, 16) : random.range(2, 9), 0,
+                         random.range(0, 900), random.range(0, 900)));
+      list[$][59:56] = 4'(random.range(0, list[$][64:60] - 1));
+    end
+    list.push_back(decides(rec(0, 4, 42, 16, 5), 0, 1));
+    send_records(list);
+    wait_drained("two-row mix");
+
+    // Four same-row misses into one bank. Dispatch takes two records a
+    // cycle, so the lanes' lookups line up only for some offsets: the
+    // sweep varies the empty records in front and the beat gap.
+    clear_counters();
+    for (int variant = 0; variant < 6; variant++) begin
+      group.delete();
+      row = 60 + variant;
+      list.delete();
+      for (int i = 0; i < variant / 2; i++) begin
+        list.push_back(rec(0, 0, 0, 0));
+        list.push_back(rec(0, 1, 0, 0));
+      end
+      list.push_back(rec(0, 2, 0, 0));
+      list.push_back(rec(0, 3, 0, 0));
+      list.push_back(rec(0, 0, row, 8, 1));
+      list.push_back(rec(0, 1, row, 8, 2));
+      list.push_back(rec(0, 2, row, 8, 3));
+      list.push_back(rec(0, 3, row, 8, 4));
+      list.push_back(ends(rec(0, 0, 0, 0)));
+      list.push_back(ends(rec(0, 1, 0, 0)));
+      list.push_back(ends(rec(0, 2, 0, 0)));
+      list.push_back(decides(rec(0, 3, 0, 0), 0, 1));
+      pack_beats(group, list, random);
+      group[group.size() - 4].gap = variant % 2;
+      send(group);
+      wait_drained("same-row misses");
+      wait_cycles(20);
+    end
+    check_monitors("four same-row misses", GAP_NONE, 0, 1);
+
+    close_tile();
+    checkpoint("pipeline end");
+  endtask
+
+  // ===================================================================
+  // Test: versions
+  // ===================================================================
+
+  task automatic test_versions();
+    record_t   list[$];
+    record_t   other[$];
+    beat_t     group[$];
+    bit [31:0] value;
+    pse_search search;
+
+    start_tile();
+    set_lambda(40);
+
+    // Rollback and re-tag. Variant 0 lets the SPLIT branch win with its
+    // children, variant 1 lets the plain candidate win.
+    for (int variant = 0; variant < 2; variant++) begin
+      list.delete();
+      add_branch(list, 0, 3, '{60, 61, 62, 63}, 200);
+      list[$] = ends(list[$], 1);
+      add_branch(list, 1, 1, '{60, 61});
+      list[$] = ends(list[$]);
+      add_branch(list, 1, 2, '{60, 62});
+      list[$] = decides(list[$], 0);
+      add_branch(list, 1, 4, '{60, 61, 62});
+      list[$] = decides(list[$], 64);
+      add_branch(list, 1, 1, '{61, 63});
+      list[$] = ends(list[$], 1);
+      add_branch(list, 2, 0, '{61, 63, 61});
+      list[$] = decides(list[$], 128);
+      add_branch(list, 2, 0, '{63, 60});
+      list[$] = decides(list[$], 144);
+      add_branch(list, 1, 5, '{61, -1}, variant ? 0 : 100000);
+      list[$] = decides(list[$], 128);
+      add_branch(list, 0, 5, '{60, 61, 62, 63}, variant ? 0 : 900000, variant ? 0 : 60000);
+      list[$] = decides(list[$], 0, 1);
+      add_branch(list, 0, 7, '{60, 61, 62, 63});
+      list[$] = decides(list[$], 0, 1);
+      send_records(list, 30, 10);
+      wait_drained("rollback and re-tag");
+    end
+
+    // A child opens in the beat of its parent's end, on the same row, and
+    // a block opens in the beat of the previous decide
+    list.delete();
+    list.push_back(ends(rec(0, 6, 70, 5, 2), 1));
+    list.push_back(rec(1, 0, 70, 5, 3));
+    list.push_back(decides(rec(1, 0, 70, 5, 4), 0));
+    list.push_back(rec(1, 2, 70, 5, 0));
+    list.push_back(decides(rec(1, 2, 71, 5, 4), 64));
+    list.push_back(decides(rec(0, 1, 70, 5, 1), 0, 1));
+    list.push_back(rec(0, 4, 70, 5, 1));
+    list.push_back(decides(rec(0, 4, 70, 5, 1), 0, 1));
+    send_records(list);
+    wait_drained("open after end and decide");
+
+    // A decide while the other candidate's records still queue in its lane
+    for (int length = 39; length <= 40; length++) begin
+      list.delete();
+      for (int i = 0; i < length; i++)
+        list.push_back(rec(0, 0, 80 + i % 4, 6, i % 6, 0, 10));
+      list[$] = ends(list[$]);
+      list.push_back(decides(rec(0, 1, 80, 6, 2, 0, 10), 0, 1));
+      send_records(list);
+      wait_drained("decide behind queued records");
+    end
+
+    // A delayed read (M) followed by A, B and C in the same lane
+    for (int variant = 0; variant < 4; variant++) begin
+      group.delete();
+      group.push_back(double_beat(rec(0, 0, 84, 5, 1), rec(0, 1, 85, 5, 2)));
+      group.push_back(double_beat(rec(0, 2, 86, 5, 3), rec(0, 0, 84, 5, 4)));
+      group.push_back(double_beat(rec(0, 0, (variant % 2) ? 87 : 84, 5, 0), rec(0, 0, 84, 5, 2), variant / 2));
+      group.push_back(double_beat(ends(rec(0, 1, 84, 5, 1)), ends(rec(0, 2, 84, 5, 1))));
+      group.push_back(single_beat(decides(rec(0, 0, 84, 5, 3), 0, 1)));
+      send(group);
+      wait_drained("read spacing");
+    end
+
+    // Right picture edge: a level-1 block with level-2 blocks 0 and 2
+    list.delete();
+    list.push_back(ends(rec(0, 0, 90, 4, 1), 1));
+    list.push_back(decides(rec(1, 0, 90, 4, 2), 0));
+    list.push_back(ends(rec(1, 1, 91, 4, 1), 1));
+    list.push_back(decides(rec(2, 0, 91, 4, 3), 64));
+    list.push_back(decides(rec(2, 0, 90, 4, 3), 96));
+    list.push_back(decides(rec(1, 2, 92, 4, 0, 90000), 64));
+    list.push_back(decides(rec(0, 1, 92, 4, 0, 90000), 0, 1));
+    send_records(list);
+    wait_drained("right edge");
+
+    // Equal costs go to the lower tag, in either order
+    list.delete();
+    list.push_back(ends(rec(0, 9, 0, 0, 0, 10, 500)));
+    list.push_back(decides(rec(0, 4, 0, 0, 0, 10, 500), 0, 1));
+    list.push_back(ends(rec(0, 2, 0, 0, 0, 10, 500)));
+    list.push_back(decides(rec(0, 7, 0, 0, 0, 10, 500), 0, 1));
+    send_records(list);
+    wait_drained("ties");
+
+    // Saturation of distortion, rate and cost
+    set_lambda(0);
+    list.delete();
+    list.push_back(rec(0, 0, 0, 0, 0, 0, -1));
+    list.push_back(rec(0, 0, 0, 0, 0, 0, -1));
+    list.push_back(decides(rec(0, 0, 0, 0, 0, 0, 7), 0, 1));
+    send_records(list);
+    set_lambda(16'hFFFF);
+    list.delete();
+    for (int tag = 0; tag < 2; tag++) begin
+      for (int i = 0; i < 18; i++)
+        list.push_back(rec(0, tag, 0, 0, 0, 24'hFFFFFF, 0));
+      list[$] = (tag == 1) ? decides(list[$], 0, 1) : ends(list[$]);
+    end
+    list.push_back(rec(0, 2, 0, 0, 0, 24'hFFFFFF, 0));
+    list.push_back(ends(rec(0, 2, 0, 0, 0, 24'hFFFFFF, 0)));
+    list.push_back(decides(rec(0, 3, 0, 0, 0, 24'hFFFFFF, 0), 0, 1));
+    send_records(list);
+    wait_drained("saturation");
+    set_lambda(40);
+
+    // Oldest committed child first: three winners hold row 100, then a
+    // block of four candidates forces folds while it reads the row
+    list.delete();
+    list.push_back(ends(rec(0, 0, 100, 6, 1), 1));
+    list.push_back(decides(rec(1, 0, 100, 6, 2), 0));
+    list.push_back(decides(rec(1, 0, 100, 6, 3), 64));
+    list.push_back(rec(1, 0, 101, 6, 3));
+    list.push_back(decides(rec(1, 0, 100, 6, 4), 128));
+    for (int tag = 0; tag < 4; tag++)
+      list.push_back(rec(1, tag, 100, 6, tag));
+    for (int tag = 0; tag < 4; tag++)
+      list.push_back(rec(1, tag, 101, 6, tag + 1));
+    for (int tag = 0; tag < 3; tag++)
+      list.push_back(ends(rec(1, tag, 100, 6, tag)));
+    list.push_back(decides(rec(1, 3, 100, 6, 5), 192));
+    list.push_back(decides(rec(0, 1, 100, 6, 5, 200000), 0, 1));
+    list.push_back(decides(rec(0, 1, 100, 6, 5), 0, 1));
+    send_records(list);
+    wait_drained("oldest child first");
+    checkpoint("directed versions");
+
+    // Full pool: four ancestors and four leaf candidates, many rows, and
+    // decides that follow a leaf decide while its fold still runs
+    search = new(random);
+    search.split_percent   = '{100, 50, 50, 100, 0};
+    search.leaf_candidates = 4;
+    search.row_span        = 12;
+    search.records_min     = 3;
+    search.records_max     = 8;
+    search.edge_percent    = 10;
+    search_superblock(search, 0);
+    search.tail_decide     = 1;
+    search.distinct_rows   = 22;
+    search.records_min     = 22;
+    search.records_max     = 24;
+    search.split_percent   = '{100, 25, 25, 100, 0};
+    search_superblock(search, 0);
+    search.tail_decide     = 0;
+    search.distinct_rows   = 0;
+    search.records_min     = 2;
+    search.records_max     = 6;
+    search.split_percent   = '{100, 50, 40, 100, 0};
+    search_superblock(search, 1);
+    wait_drained("full pool");
+    checkpoint("full pool");
+    reg_read(REG_MERGES, value);
+    if (value == 0)
+      fail("versions: MERGES is 0 after full-pool superblocks");
+  endtask
+
+  // ===================================================================
+  // Test: errors
+  // ===================================================================
+
+  function automatic record_t with_bits(record_t record, int low, int high, int value);
+    for (int i = low; i <= high; i++)
+      record[i] = value[i - low];
+    return record;
+  endfunction
+
+  // Guards the stimulus itself: each group must raise what it aims at
+  function automatic void expect_model_errors(bit [5:0] bits, string what);
+    if (model.errors != bits)
+      fail($sformatf("bench: %s stimulus gives error bits %b, meant %b", what, model.errors, bits));
+  endfunction
+
+  task automatic test_errors();
+    record_t   list[$];
+    record_t   bad[$];
+    record_t   record;
+    beat_t     beat;
+    bit [31:0] value;
+    bit [31:0] status;
+
+    start_tile();
+    set_lambda(3);
+    clear_counters();
+
+    // Illegal keep: the records of the beat never count
+    beat = double_beat(rec(0, 0, 1, 4, 1), decides(rec(0, 0, 1, 4, 2), 0, 1));
+    beat.keep = 2'b10;
+    beats.push_back(beat);
+    beat.keep = 2'b00;
+    beats.push_back(beat);
+    checkpoint("keep");
+    expect_model_errors(1 << ERR_KEEP, "keep");
+    reg_write(REG_ERROR_CLEAR, 1 << ERR_KEEP);
+    clear_counters();
+    checkpoint("keep cleared");
+
+    // Field rules, each broken alone inside an open branch
+    send_record(rec(0, 5, 2, 4, 1));
+    bad.push_back(rec(5, 5, 2, 4, 1));
+    bad.push_back(rec(7, 5, 2, 4, 1));
+    bad.push_back(rec(0, 5, 2, 1, 0));
+    bad.push_back(rec(0, 5, 2, 17, 0));
+    bad.push_back(rec(0, 5, 2, 31, 3));
+    bad.push_back(rec(0, 5, 2, 4, 4));
+    bad.push_back(rec(0, 5, 2, 9, 15));
+    bad.push_back(rec(0, 5, 255, 10, 0));
+    bad.push_back(rec(0, 5, 255, 16, 2));
+    bad.push_back(with_bits(rec(0, 5, 2, 4, 1), 93, 93, 1));
+    bad.push_back(with_bits(rec(0, 5, 2, 4, 1), 110, 110, 1));
+    bad.push_back(with_bits(rec(0, 5, 2, 4, 1), 127, 127, 1));
+    bad.push_back(with_bits(rec(0, 5, 2, 4, 1), 81, 81, 1));
+    bad.push_back(with_bits(rec(0, 5, 2, 4, 1), 82, 82, 1));
+    bad.push_back(with_bits(rec(0, 5, 2, 4, 1), 83, 83, 1));
+    bad.push_back(with_bits(rec(0, 5, 2, 4, 1), 84, 84, 1));
+    bad.push_back(with_bits(rec(0, 5, 2, 4, 1), 80, 82, 7));
+    bad.push_back(with_bits(rec(4, 5, 2, 4, 1), 80, 81, 3));
+    bad.push_back(with_bits(rec(0, 5, 2, 4, 1), 80, 83, 9));
+    bad.push_back(with_bits(rec(1, 5, 2, 4, 1), 80, 83, 13));
+    bad.push_back(with_bits(rec(0, 5, 2, 4, 1), 80, 84, 21));
+    foreach (bad[i])
+      send_record(bad[i], random.range(0, 2));
+    send_record(decides(rec(0, 5, 2, 4, 3), 0, 1));
+    checkpoint("field");
+    if (model.dropped != bad.size())
+      fail($sformatf("bench: %0d field records dropped of %0d", model.dropped, bad.size()));
+    expect_model_errors(1 << ERR_FIELD, "field");
+    reg_write(REG_ERROR_CLEAR, 1 << ERR_FIELD);
+
+    // A record of an ended, undecided branch, and a repeated end
+    list.delete();
+    list.push_back(ends(rec(0, 1, 3, 4, 1)));
+    list.push_back(rec(0, 1, 3, 4, 2));
+    list.push_back(ends(rec(0, 1, 3, 4, 2)));
+    list.push_back(decides(rec(0, 2, 3, 4, 0), 0, 1));
+    send_records(list, 50);
+    checkpoint("tag");
+    expect_model_errors(1 << ERR_TAG, "tag");
+    reg_write(REG_ERROR_CLEAR, 1 << ERR_TAG);
+
+    // No undecided SPLIT branch one level up
+    list.delete();
+    list.push_back(rec(1, 0, 4, 4, 1));
+    list.push_back(ends(rec(0, 0, 4, 4, 1), 1));
+    list.push_back(rec(2, 0, 4, 4, 1));
+    list.push_back(ends(rec(1, 3, 4, 4, 2), 1));
+    list.push_back(decides(rec(2, 0, 4, 4, 3), 0));
+    list.push_back(decides(rec(1, 1, 4, 4, 0), 0));
+    list.push_back(rec(2, 1, 4, 4, 1));
+    list.push_back(decides(rec(1, 2, 4, 4, 0), 64));
+    list.push_back(decides(rec(0, 1, 4, 4, 0), 0, 1));
+    send_records(list, 30);
+    checkpoint("parent");
+    expect_model_errors(1 << ERR_PARENT, "parent");
+    reg_write(REG_ERROR_CLEAR, 1 << ERR_PARENT);
+
+    // Pool: LANES open branches, eight undecided at level 0, and eight
+    // undecided at the leaf level with four ancestors
+    list.delete();
+    for (int tag = 0; tag <= lanes; tag++)
+      list.push_back(rec(0, tag, 5, 4, 1));
+    for (int tag = 0; tag < lanes - 1; tag++)
+      list.push_back(ends(rec(0, tag, 5, 4, 2)));
+    list.push_back(decides(rec(0, lanes - 1, 5, 4, 2), 0, 1));
+    for (int tag = 0; tag < 7; tag++)
+      list.push_back(ends(rec(0, tag, 6, 4, tag % 4)));
+    list.push_back(rec(0, 7, 6, 4, 1));
+    list.push_back(rec(0, 8, 6, 4, 1));
+    list.push_back(decides(rec(0, 7, 6, 4, 3), 0, 1));
+    for (int level = 0; level < 4; level++)
+      list.push_back(ends(rec(level, 0, 7, 4, level), 1));
+    for (int tag = 1; tag <= 3; tag++)
+      list.push_back(ends(rec(4, tag, 7, 4, tag)));
+    list.push_back(rec(4, 4, 7, 4, 0));
+    list.push_back(rec(4, 5, 7, 4, 0));
+    list.push_back(decides(rec(4, 4, 7, 4, 2), 0));
+    for (int level = 3; level >= 0; level--)
+      list.push_back(decides(rec(level, 1, 7, 4, 1), 0, level == 0));
+    send_records(list, 30);
+    checkpoint("pool");
+    expect_model_errors(1 << ERR_POOL, "pool");
+    reg_write(REG_ERROR_CLEAR, 1 << ERR_POOL);
+
+    // Forced closes: a lost end, an ended deeper branch and an open one
+    list.delete();
+    list.push_back(rec(0, 0, 8, 4, 1, 0, 0));
+    list.push_back(decides(rec(0, 1, 8, 4, 2, 100000, 5000), 0, 1));
+    list.push_back(ends(rec(0, 0, 9, 4, 1), 1));
+    list.push_back(ends(rec(1, 0, 9, 4, 1)));
+    list.push_back(decides(rec(0, 1, 9, 4, 1), 0, 1));
+    list.push_back(ends(rec(0, 0, 10, 4, 1), 1));
+    list.push_back(rec(1, 0, 10, 4, 1));
+    list.push_back(decides(rec(0, 1, 10, 4, 1), 0, 1));
+    send_records(list, 30);
+    checkpoint("forced");
+    expect_model_errors(1 << ERR_FORCED, "forced");
+    reg_write(REG_ERROR_CLEAR, 1 << ERR_FORCED);
+
+    // A lost branch end and a duplicated record, then normal traffic
+    list.delete();
+    list.push_back(rec(0, 0, 11, 4, 1));
+    list.push_back(ends(rec(0, 0, 11, 4, 2)));
+    list.push_back(decides(rec(0, 1, 11, 4, 3), 0, 1));
+    list.push_back(rec(0, 0, 11, 4, 1));
+    list.push_back(rec(0, 2, 12, 4, 1));
+    list.push_back(decides(rec(0, 3, 12, 4, 1), 0, 1));
+    list.push_back(ends(rec(0, 4, 13, 4, 1)));
+    list.push_back(ends(rec(0, 4, 13, 4, 1)));
+    list.push_back(decides(rec(0, 5, 13, 4, 1), 0, 1));
+    send_records(list, 50);
+    checkpoint("lost end and duplicate");
+    expect_model_errors((1 << ERR_TAG) | (1 << ERR_FORCED), "lost end and duplicate");
+
+    // Every bit set, then cleared one at a time
+    list.delete();
+    list.push_back(rec(5, 0, 0, 4, 1));
+    list.push_back(ends(rec(0, 0, 0, 4, 1)));
+    list.push_back(rec(0, 0, 0, 4, 1));
+    list.push_back(rec(1, 0, 0, 4, 1));
+    for (int tag = 1; tag <= lanes + 1; tag++)
+      list.push_back(rec(0, tag, 0, 4, 1));
+    list.push_back(decides(rec(0, 1, 0, 4, 1), 0, 1));
+    send_records(list, 100);
+    beat = double_beat(rec(0, 0, 1, 4, 1), rec(0, 0, 1, 4, 1));
+    beat.keep = 2'b10;
+    beats.push_back(beat);
+    checkpoint("all bits");
+    expect_model_errors(6'h3F, "all bits");
+    for (int bit_index = 0; bit_index < 6; bit_index++) begin
+      reg_write(REG_ERROR_CLEAR, 1 << bit_index);
+      reg_read(REG_STATUS, status);
+      if (status[5:0] !== model.errors)
+        fail($sformatf("error clear of bit %0d: error bits %b, expected %b", bit_index, status[5:0], model.errors));
+    end
+    clear_counters();
+
+    // Clears that meet new events. Whether an event in the clear's own
+    // cycle survives is not visible here, only that later ones count.
+    list.delete();
+    for (int i = 0; i < 300; i++)
+      list.push_back(rec(0, 9, 0, 1, 0));
+    send_records(list, 0);
+    while (beats_accepted < 40)
+      @(posedge clk);
+    begin
+      longint start = beats_accepted;
+      while (beats_accepted < start + 20)
+        @(posedge clk);
+    end
+    reg_write(REG_ERROR_CLEAR, 1 << ERR_FIELD);
+    if (beats.size() == 0)
+      fail("bench: error stream ended before its clear");
+    reg_write(REG_COUNTER_CLEAR, 1);
+    model.counters_known = 1'b0;
+    if (beats.size() == 0)
+      fail("bench: error stream ended before the counter clear");
+    wait_drained("clear races");
+    reg_read(REG_STATUS, status);
+    if (!status[ERR_FIELD])
+      fail("FIELD error after its clear is lost");
+    reg_write(REG_ERROR_CLEAR, 6'h3F);
+    clear_counters();
+
+    // The engine is still live
+    begin
+      pse_search search = new(random);
+      search_superblock(search, 0);
+      search_superblock(search, 1);
+    end
+    checkpoint("after errors");
+  endtask
+
+  // ===================================================================
+  // Test: tiles
+  // ===================================================================
+
+  // Put the store record of a superblock in slot 0 or slot 1
+  task automatic send_with_store_slot(record_t records[$], int slot);
+    beat_t list[$];
+    beat_t last;
+    beat_t previous;
+    pack_beats(list, records, random);
+    last = list.pop_back();
+    if (slot == 0 && last.keep == 2'b11) begin
+      list.push_back(single_beat(last.data[127:0]));
+      list.push_back(single_beat(last.data[255:128]));
+    end else if (slot == 1 && last.keep == 2'b01) begin
+      previous = list.pop_back();
+      if (previous.keep == 2'b11) begin
+        list.push_back(single_beat(previous.data[127:0]));
+        list.push_back(double_beat(previous.data[255:128], last.data[127:0]));
+      end else begin
+        list.push_back(double_beat(previous.data[127:0], last.data[127:0]));
+      end
+    end else begin
+      list.push_back(last);
+    end
+    send(list);
+  endtask
+
+  task automatic test_tiles();
+    pse_search search;
+    bit [31:0] status;
+    int        waited;
+
+    search = new(random);
+    search.split_percent = '{100, 40, 30, 60, 0};
+    start_tile();
+    set_lambda(17);
+    reg_read(REG_STATUS, status);
+    if (status[9:8] != PHASE_RUN)
+      fail($sformatf("tiles: phase %0d in RUN", status[9:8]));
+
+    // Tile 1 ends with the store record in slot 1. The next tile's rows
+    // and records are offered in every cycle across the boundary.
+    ctxst_ready_percent = 40;
+    search_superblock(search, 0);
+    search.records.delete();
+    search.superblock(1);
+    send_with_store_slot(search.records, 1);
+    load_tile(0, 1);
+    search_superblock(search, 0, 0, 0);
+    search.records.delete();
+    search.superblock(1);
+    send_with_store_slot(search.records, 0);
+
+    // Tile 2 loaded rows 0 to 254 with one of them twice, so row 255
+    // keeps the value that tile 1 stored. Its store stalls for a while.
+    while (stores_done < 1 || model.phase != PHASE_RUN)
+      @(posedge clk);
+    ctxst_ready_percent = 100;
+    while (model.phase != PHASE_STORE)
+      @(posedge clk);
+    ctxst_ready_force_low = 1'b1;
+    waited = 0;
+    while (ctxst_valid !== 1'b1 && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    reg_read(REG_STATUS, status);
+    if (status[9:8] != PHASE_STORE || status[16])
+      fail($sformatf("tiles: STATUS %h with the store stalled", status));
+    wait_cycles(200);
+    ctxst_ready_force_low = 1'b0;
+    wait_drained("tile 2 store");
+    reg_read(REG_STATUS, status);
+    if (status[9:8] != PHASE_LOAD)
+      fail($sformatf("tiles: phase %0d after the store", status[9:8]));
+    wait_cycles(100);
+    if (ctxld_ready !== 1'b1 || cand_ready !== 1'b0)
+      fail("tiles: LOAD ready signals wrong");
+
+    // Tile 3 starts with a record held valid through the load
+    search.records.delete();
+    search.superblock(1);
+    send_records(search.records);
+    wait_cycles(50);
+    load_tile();
+    wait_drained("tile 3");
+    checkpoint("tiles");
+  endtask
+
+  // ===================================================================
+  // Reset helpers
+  // ===================================================================
+
+  // Assert rst_n between edges for a number of cycles. The drivers are
+  // flushed at once, and what follow are offered from the third edge.
+  task automatic core_reset(int length, bit reload = 1, int skip_high = 0);
+    #(period_ns * 0.37);
+    assert_core_reset();
+    while (core_reset_open)
+      @(posedge clk);
+    if (reload)
+      load_tile(0, skip_high);
+    repeat (length)
+      @(posedge clk);
+    #(period_ns * 0.41);
+    release_core_reset();
+  endtask
+
+  task automatic apb_reset(int length);
+    #(3.1);
+    presetn         = 1'b0;
+    pclk_fall_edges = 0;
+    repeat (length)
+      @(posedge pclk);
+    #(4.2);
+    presetn         = 1'b1;
+    pclk_rise_edges = 0;
+  endtask
+
+  // The first row offered from the first cycle after release must be
+  // taken by the fifth edge, as ctxld_ready rises within four cycles
+  task automatic check_load_after_reset(string what);
+    int waited = 0;
+    while (loads_after_reset == 0 && waited < 200) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (loads_after_reset == 0)
+      fail($sformatf("%s: no context row taken after release", what));
+    else if (first_load_rise_edges > 5)
+      fail($sformatf("%s: first context row taken %0d edges after release", what, first_load_rise_edges));
+  endtask
+
+  // ===================================================================
+  // Test: registers
+  // ===================================================================
+
+  task automatic test_registers();
+    bit [31:0] value;
+    bit [31:0] first;
+    bit [31:0] second;
+    bit [31:0] rdata;
+    bit        error;
+    bit        completed;
+    int        waits;
+    longint    first_cycle;
+    record_t   list[$];
+    bit [11:0] read_only[$] = '{REG_ID, REG_LAMBDA_ACTIVE, REG_STATUS, REG_RECORDS, REG_DROPPED, REG_SYMBOLS,
+                               REG_DECISIONS, REG_MERGES, REG_HIT, REG_MISS, REG_GAP, REG_CYCLES};
+    bit [11:0] unmapped[$]  = '{12'h018, 12'h01C, 12'h044, 12'h048, 12'h100, 12'h800, 12'hFFC};
+
+    start_tile();
+
+    // Map rules
+    set_lambda(16'h1234);
+    reg_expect(REG_LAMBDA, 32'h1234, "LAMBDA");
+    reg_expect(REG_LAMBDA_ACTIVE, 32'h1234, "LAMBDA_ACTIVE");
+    foreach (read_only[i])
+      reg_write(read_only[i], 32'h0000_0055);
+    reg_read(REG_ERROR_CLEAR, value);
+    reg_read(REG_COUNTER_CLEAR, value);
+    foreach (unmapped[i]) begin
+      reg_read(unmapped[i], value);
+      reg_write(unmapped[i], 32'h0000_0077);
+    end
+    checkpoint("register map");
+    reg_expect(REG_ID, {24'h5053_01, 8'(lanes)}, "ID after writes");
+
+    // Counter values after a clear
+    clear_counters();
+    reg_expect(REG_HIT, 0, "HIT_LATENCY_MAX after clear");
+    reg_expect(REG_MISS, 0, "MISS_LATENCY_MAX after clear");
+    reg_expect(REG_GAP, 32'hFFFF_FFFF, "DEPENDENT_GAP_MIN after clear");
+    reg_expect(REG_MERGES, 0, "MERGES after clear");
+    reg_read(REG_CYCLES, first);
+    first_cycle = cycle;
+    wait_cycles(500);
+    reg_read(REG_CYCLES, second);
+    if (longint'(second - first) < (cycle - first_cycle) - 12 || longint'(second - first) > (cycle - first_cycle) + 12)
+      fail($sformatf("CYCLES moved by %0d in %0d cycles", second - first, cycle - first_cycle));
+
+    // Counters on a small superblock
+    list.delete();
+    add_branch(list, 0, 0, '{1, 2, -1, 3});
+    list[$] = ends(list[$]);
+    add_branch(list, 0, 1, '{1, 4, 4});
+    list[$] = decides(list[$], 0, 1);
+    send_records(list);
+    checkpoint("counters");
+
+    // A lambda written during a superblock waits for its end
+    set_lambda(100);
+    list.delete();
+    add_branch(list, 0, 0, '{5, 6});
+    list[$] = ends(list[$], 1);
+    add_branch(list, 1, 0, '{5, 7});
+    list[$] = decides(list[$], 0);
+    send_records(list);
+    wait_drained("first decide of the superblock");
+    reg_write(REG_LAMBDA, 200);
+    reg_expect(REG_LAMBDA, 200, "pending lambda");
+    reg_expect(REG_LAMBDA_ACTIVE, 100, "active lambda inside a superblock");
+    list.delete();
+    add_branch(list, 1, 1, '{6, 7, 8});
+    list[$] = decides(list[$], 64);
+    add_branch(list, 0, 1, '{5, 8});
+    list[$] = decides(list[$], 0, 1);
+    add_branch(list, 0, 2, '{5, 6, 7, 8});
+    list[$] = decides(list[$], 0, 1);
+    send_records(list);
+    checkpoint("lambda at the boundary");
+
+    // APB reset alone after one write, after two and in mid-write
+    set_lambda(300);
+    apb_reset(4);
+    checkpoint("APB reset after one write");
+    set_lambda(301);
+    set_lambda(302);
+    apb_reset(5);
+    checkpoint("APB reset after two writes");
+    fork
+      apb_access(1'b1, REG_LAMBDA, 555, rdata, error, completed, waits);
+      begin
+        @(apb_edge);
+        @(apb_edge);
+        @(apb_edge);
+        apb_reset(3);
+      end
+    join
+    reg_read(REG_LAMBDA, value);
+    if (value != 302 && value != 555)
+      fail($sformatf("LAMBDA %0d after an APB reset in mid-write", value));
+    if (value == 555)
+      model.write_lambda(555);
+    list.delete();
+    add_branch(list, 0, 3, '{9, 10});
+    list[$] = decides(list[$], 0, 1);
+    send_records(list);
+    checkpoint("APB reset in mid-write");
+
+    // Core reset alone after one write and after two: both lambdas go to
+    // zero and stay there
+    set_lambda(400);
+    core_reset(20);
+    wait_cycles(300);
+    checkpoint("core reset after one write");
+    set_lambda(401);
+    set_lambda(402);
+    core_reset(7);
+    wait_cycles(300);
+    checkpoint("core reset after two writes");
+
+    // A 3-cycle core pulse while a lambda write waits for the core
+    set_lambda(403);
+    fork
+      apb_access(1'b1, REG_LAMBDA, 404, rdata, error, completed, waits);
+      begin
+        @(apb_edge);
+        @(apb_edge);
+        #(1.0);
+        assert_core_reset();
+        while (core_reset_open)
+          @(posedge clk);
+        @(posedge clk);
+        #(period_ns * 0.4);
+        release_core_reset();
+      end
+    join
+    if (!completed || !error)
+      fail($sformatf("lambda write cut by a core pulse: completed %b pslverr %b", completed, error));
+    load_tile();
+    wait_cycles(300);
+    checkpoint("core pulse in mid-write");
+
+    // Accesses while the core is held in reset
+    #(period_ns * 0.3);
+    assert_core_reset();
+    wait_cycles(20);
+    apb_access(1'b0, REG_STATUS, 0, rdata, error, completed, waits);
+    if (!completed || !error || waits > 2)
+      fail($sformatf("STATUS read in core reset: pslverr %b after %0d waits", error, waits));
+    apb_access(1'b1, REG_LAMBDA, 77, rdata, error, completed, waits);
+    if (!completed || !error || waits > 2)
+      fail($sformatf("LAMBDA write in core reset: pslverr %b after %0d waits", error, waits));
+    reg_expect(REG_ID, {24'h5053_01, 8'(lanes)}, "ID in core reset");
+    load_tile();
+    #(period_ns * 0.4);
+    release_core_reset();
+    check_load_after_reset("core reset");
+    set_lambda(9);
+    close_tile();
+    checkpoint("registers end");
+  endtask
+
+  // ===================================================================
+  // Test: resets in mid-traffic
+  // ===================================================================
+
+  task automatic test_resets();
+    pse_search search;
+    bit [31:0] rdata;
+    bit        error;
+    bit        completed;
+    int        waits;
+    longint    start;
+
+    search = new(random);
+    search.split_percent = '{100, 50, 50, 100, 0};
+    start_tile();
+    set_lambda(50);
+
+    // Core reset during a search, with an error bit set before it
+    send_record(rec(6, 0, 0, 4, 1));
+    search_superblock(search, 0);
+    search_superblock(search, 0);
+    while (decisions_taken < 20)
+      @(posedge clk);
+    loads_accepted = 0;
+    fork
+      core_reset(12);
+      begin
+        while (!core_reset_open || rst_n)
+          @(posedge clk);
+        while (core_reset_open)
+          @(posedge clk);
+        search.records.delete();
+        search.superblock(0);
+        send_records(search.records);
+      end
+    join
+    check_load_after_reset("core reset during a search");
+    search_superblock(search, 1);
+    checkpoint("core reset during a search");
+    start_tile();
+
+    // Core reset during a store; the reload writes rows 0 to 127 twice,
+    // so rows 128 to 255 keep what B0 held
+    set_lambda(51);
+    search_superblock(search, 0);
+    search.records.delete();
+    search.superblock(1);
+    send_records(search.records);
+    ctxst_ready_percent = 20;
+    while (stored_rows % 256 < 60)
+      @(posedge clk);
+    loads_accepted = 0;
+    fork
+      core_reset(9, 1, 128);
+      begin
+        while (!core_reset_open || rst_n)
+          @(posedge clk);
+        while (core_reset_open)
+          @(posedge clk);
+        ctxst_ready_percent = 100;
+        search.records.delete();
+        search.superblock(0);
+        send_records(search.records);
+      end
+    join
+    check_load_after_reset("core reset during a store");
+    search_superblock(search, 1);
+    checkpoint("core reset during a store");
+    start_tile();
+
+    // APB reset during an access while records flow; the next access
+    // starts in the first pclk cycle after release
+    set_lambda(52);
+    search_superblock(search, 0);
+    search_superblock(search, 0);
+    while (decisions_taken < 5)
+      @(posedge clk);
+    fork
+      apb_access(1'b0, REG_RECORDS, 0, rdata, error, completed, waits);
+      begin
+        @(apb_edge);
+        @(apb_edge);
+        @(apb_edge);
+        apb_reset(4);
+      end
+    join
+    reg_expect(REG_LAMBDA, 52, "LAMBDA after an APB reset");
+    fork
+      apb_reset(6);
+      begin
+        while (presetn)
+          @(posedge pclk);
+        @(posedge presetn);
+        reg_expect(REG_LAMBDA, 52, "first read after an APB reset");
+      end
+    join
+    fork
+      apb_reset(2);
+      begin
+        while (presetn)
+          @(posedge pclk);
+        @(posedge presetn);
+        reg_write(REG_LAMBDA, 53);
+      end
+    join
+    checkpoint("APB resets");
+    search_superblock(search, 1);
+    checkpoint("resets end");
+  endtask
+
+  // ===================================================================
+  // Test: backpressure
+  // ===================================================================
+
+  task automatic test_backpressure();
+    pse_search search;
+    record_t   list[$];
+    longint    accepted;
+    longint    stalled;
+
+    search = new(random);
+    start_tile();
+    set_lambda(33);
+    dec_ready_percent   = 30;
+    dec_stall_percent   = 2;
+    ctxst_ready_percent = 40;
+    ctxst_stall_percent = 1;
+    search_superblock(search, 0);
+    search_superblock(search, 1);
+    wait_drained("backpressure search");
+
+    // With dec_ready low the queue fills and beats stop
+    load_tile();
+    while (model.phase != PHASE_RUN)
+      @(posedge clk);
+    dec_ready_force_low = 1'b1;
+    list.delete();
+    for (int i = 0; i < 300; i++)
+      list.push_back(decides(rec(0, i % 16, i, 4, i % 4), 0, 1));
+    accepted = beats_accepted;
+    send_records(list, 100);
+    wait_cycles(1500);
+    stalled = beats_accepted;
+    wait_cycles(800);
+    if (beats_accepted != stalled || beats_accepted - accepted >= 300)
+      fail($sformatf("decision queue full: %0d beats taken, still %0d", beats_accepted - accepted,
+                     beats_accepted - stalled));
+    note($sformatf("decision queue holds %0d decisions before beats stop", stalled - accepted));
+    dec_ready_force_low = 1'b0;
+    wait_drained("queue drain");
+
+    dec_ready_percent   = 60;
+    ctxst_ready_percent = 70;
+    search_superblock(search, 0, 30, 20);
+    search_superblock(search, 1, 30, 20);
+    wait_drained("backpressure end");
+    dec_ready_percent   = 100;
+    dec_stall_percent   = 0;
+    ctxst_ready_percent = 100;
+    ctxst_stall_percent = 0;
+    checkpoint("backpressure end");
+  endtask
+
+  // ===================================================================
+  // Test: random
+  // ===================================================================
+
+  task automatic test_random();
+    pse_search search;
+    search = new(random);
+    for (int tile = 0; tile < 2; tile++) begin
+      start_tile();
+      set_lambda(random.range(0, 400));
+      for (int sb = 0; sb < 3; sb++) begin
+        for (int level = 1; level < 4; level++)
+          search.split_percent[level] = random.range(20, 90);
+        search.leaf_candidates  = random.range(1, 4);
+        search.candidates_max   = random.range(1, 3);
+        search.row_span         = random.range(4, 64);
+        search.two_row_percent  = random.range(0, 30);
+        search.zero_percent     = random.range(0, 20);
+        search.records_max      = random.range(2, 10);
+        search.records_min      = 1;
+        search.edge_percent     = random.range(0, 30);
+        search.tail_decide      = random.chance(20);
+        dec_ready_percent       = random.chance(50) ? 100 : random.range(20, 100);
+        ctxst_ready_percent     = random.range(30, 100);
+        search_superblock(search, sb == 2, random.range(0, 50), random.range(0, 30));
+        if (random.chance(40) && sb < 2)
+          set_lambda(random.range(0, 65535));
+      end
+      wait_drained("random tile");
+      checkpoint($sformatf("random tile %0d", tile));
+    end
+  endtask
+
+  // ===================================================================
   // Main
   // ===================================================================
 
@@ -966,12 +2026,13 @@ module pse_tb;
       fail($sformatf("reference model fails %0d worked examples", errors));
 
     // Power-on reset of both domains
-    rst_n   = 1'b0;
+    assert_core_reset();
     presetn = 1'b0;
     #(60.3);
-    presetn = 1'b1;
+    presetn         = 1'b1;
+    pclk_rise_edges = 0;
     #(7.7);
-    rst_n = 1'b1;
+    release_core_reset();
     wait_cycles(8);
 
     begin
@@ -986,7 +2047,15 @@ module pse_tb;
     end
 
     case (test_name)
-      "workload": test_workload();
+      "workload":     test_workload();
+      "pipeline":     test_pipeline();
+      "versions":     test_versions();
+      "errors":       test_errors();
+      "tiles":        test_tiles();
+      "registers":    test_registers();
+      "resets":       test_resets();
+      "backpressure": test_backpressure();
+      "random":       test_random();
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
 
