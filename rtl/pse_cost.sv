@@ -155,6 +155,7 @@ module pse_cost
   logic [39:0] base_cost [1:BANKS-1];
   logic [39:0] split_sum [1:BANKS-1];
   logic        sum_add;
+  logic [3:0]  sum_parent;
   logic [39:0] sum_added;
   logic [3:0]  scan_bank;
   logic [39:0] scan_base;
@@ -290,7 +291,6 @@ module pse_cost
   logic [40:0] parent_sum;
   logic [63:0] decision;
   logic [39:0] winner_cost;
-  logic [3:0]  sum_parent;
   logic [39:0] sum_base;
   logic [39:0] sum_winner;
 

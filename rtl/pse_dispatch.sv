@@ -106,6 +106,7 @@ module pse_dispatch
   logic                  head_from_skid;
   logic                  beat_shift;
   logic [BEAT_WIDTH-1:0] shifted_beat;
+  logic [COUNT_WIDTH-1:0] consumed;
   logic                  head_clock;
   logic                  skid_clock;
   logic [1:0]            beat_count;
@@ -387,7 +388,6 @@ module pse_dispatch
   logic [LANE_INDEX-1:0]  free_lane;
   logic [3:0]             free_bank;
   logic [3:0]             first_bank;
-  logic [COUNT_WIDTH-1:0] consumed;
   logic [COUNT_WIDTH-1:0] taken_now;
   logic [COUNT_WIDTH-1:0] dropped_now;
   logic [2:0]             lane_used [LANES];
