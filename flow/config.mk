@@ -89,8 +89,10 @@ export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L B
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PSE_FLOW)/cts_finish.tcl
 
-# Hold is repaired at both corners with a margin for the extraction
-export HOLD_SLACK_MARGIN      = 10
+# Hold is repaired at both corners with a margin for routing and
+# extraction: at 10 ps, ports of u_context missed hold by 9 ps at SS
+# once timed alone with extracted wires
+export HOLD_SLACK_MARGIN      = 25
 export SETUP_SLACK_MARGIN     = 0
 
 # ======================================================================
@@ -121,7 +123,7 @@ export SCAN_SYNC_REGEX  = (^|[./])[^./]*sync[^./]*[./]
 PSE_RESULTS = $(WORK_HOME)/results/asap7/pse/base
 $(PSE_RESULTS)/1_synth.odb: $(PSE_FLOW)/outline.tcl
 $(PSE_RESULTS)/2_1_floorplan.odb: $(PSE_FLOW)/scan_swap.tcl $(PSE_FLOW)/dont_use.tcl
-$(PSE_RESULTS)/2_2_floorplan_macro.odb: $(PSE_FLOW)/pins.tcl
+$(PSE_RESULTS)/2_2_floorplan_macro.odb: $(PSE_FLOW)/pins.tcl $(PSE_FLOW)/macros.tcl
 $(PSE_RESULTS)/2_4_floorplan_pdn.odb: $(PSE_FLOW)/pdn_check.tcl
 $(PSE_RESULTS)/3_3_place_gp.odb: $(PSE_FLOW)/scan_stitch.tcl $(PSE_FLOW)/timing_report.tcl
 $(PSE_RESULTS)/3_5_place_dp.odb: $(PSE_FLOW)/place_report.tcl $(PSE_FLOW)/timing_report.tcl \

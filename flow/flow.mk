@@ -9,7 +9,8 @@ FLOW_RESULTS  = $(FLOW_DIR)/results/asap7/pse/base
 FLOW_REPORTS  = $(FLOW_DIR)/reports/asap7/pse/base
 FLOW_LOGS     = $(FLOW_DIR)/logs/asap7/pse/base
 FLOW_NETLIST ?= build/synth/pse.synth.v
-FLOW_SDC     ?= constraints/func.sdc
+FUNC_SDC      = constraints/func.sdc
+FLOW_SDC     ?= $(FLOW_DIR)/flow.sdc
 FLOW_CORES   ?= 8
 OPENROAD     ?= openroad
 
@@ -32,7 +33,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_TCL = $(wildcard flow/*.tcl)
 
 .PHONY: floorplan place cts grt route final picture check-layout check-layout-fault place-def ir \
-        power-sources run-row final-views place-checks-fault
+        power-sources run-row final-views place-checks-fault final-picture
 
 # ======================================================================
 # Inputs
@@ -46,6 +47,12 @@ $(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST)
 	mkdir -p $(FLOW_RESULTS)
 	cp $< $@
 	rm -f $(FLOW_RESULTS)/1_synth.odb
+
+# The layout's constraints keep the hold checks of the scan paths
+$(FLOW_DIR)/flow.sdc: $(FUNC_SDC) flow/flow_sdc.sed
+	mkdir -p $(FLOW_DIR)
+	sed -f flow/flow_sdc.sed $< > $@
+	@test $$(diff $< $@ | grep -c '^>') -eq 5 || { echo "flow.sdc: the scan lines of $< have changed"; exit 1; }
 
 $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	mkdir -p $(FLOW_RESULTS)
@@ -93,8 +100,11 @@ place-def: $(FLOW_DIR)/pse.placed.def
 # datatype 16 alone, and they are copied to 20 for the layout checks.
 final-views: $(FLOW_DIR)/pse.final.def $(FLOW_DIR)/pse.final.v $(FLOW_DIR)/pse.final.gds
 
-$(FLOW_DIR)/pse.final.def: $(FLOW_RESULTS)/6_final.def
-	cp $< $@
+# Written from the final database, because the flow's own DEF has lost
+# the routing obstructions of the keep-out that the layout check reads
+$(FLOW_DIR)/pse.final.def: $(FLOW_RESULTS)/6_final.odb
+	FLOW_ODB=$< FLOW_DEF=$@ FLOW_VERILOG=$(FLOW_DIR)/pse.final_taps.v \
+		$(PNR_EXE) -exit -no_init flow/write_def.tcl > $(FLOW_LOGS)/write_def_final.log 2>&1
 
 $(FLOW_DIR)/pse.final.v: $(FLOW_RESULTS)/6_final.v
 	cp $< $@
@@ -119,6 +129,13 @@ picture: $(FLOW_DIR)/pse.placed.def
 		$(OPENROAD) -no_init -gui -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1
 	convert $(FLOW_DIR)/pse.placed.png -resize 600x -colors 32 $(FLOW_DIR)/pse.placed.small.png
 	@echo "picture: $(FLOW_DIR)/pse.placed.png, $(FLOW_DIR)/pse.placed.small.png"
+
+# The routed layout, for the run records
+final-picture: $(FLOW_DIR)/pse.final.def
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$< FLOW_PNG=$(FLOW_DIR)/pse.final.png FLOW_PNG_WIDTH=$(PICTURE_WIDTH) \
+		$(OPENROAD) -no_init -gui -exit flow/picture.tcl > $(FLOW_LOGS)/final_picture.log 2>&1
+	convert $(FLOW_DIR)/pse.final.png -resize 600x -colors 64 $(FLOW_DIR)/pse.final.small.png
+	@echo "final-picture: $(FLOW_DIR)/pse.final.png, $(FLOW_DIR)/pse.final.small.png"
 
 check-layout: $(FLOW_DIR)/pse.placed.def
 	CHECK_DEF=$< CHECK_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v CHECK_SDC=$(FLOW_SDC) \
@@ -160,9 +177,9 @@ place-checks-fault: $(FLOW_RESULTS)/3_place.odb
 	@grep "place_checks fault" $(FLOW_LOGS)/place_checks_fault.log
 	@grep -q "every fault stopped" $(FLOW_LOGS)/place_checks_fault.log
 
-# Rows of runs/runs.csv for the last placement (RUN=place-NNN NOTES=...)
+# Rows of runs/runs.csv for the last run (RUN=route-NNN NOTES=...)
 run-row:
-	@python3 flow/run_row.py $(RUN) $(FLOW_REPORTS) $(FLOW_LOGS) "$(NOTES)"
+	@python3 flow/run_row.py $(RUN) $(FLOW_REPORTS) $(FLOW_LOGS) $(VIEWS_DIR) "$(NOTES)"
 
 # ======================================================================
 # Hand-off views
@@ -215,3 +232,54 @@ $(VIEWS_DIR)/pse.v: $(FLOW_DIR)/pse.final.v
 $(VIEWS_DIR)/pse.def: $(FLOW_DIR)/pse.final.def
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
+
+# ======================================================================
+# Sign-off
+# ======================================================================
+
+# Every result is rebuilt from the checkout, the sign-off command judges
+# the routed block, and the project's own checks cover the rest. Every
+# check runs, and the target fails if any of them failed.
+SIGNOFF_JOBS  = 8
+SCAN_DIR      = build/scan
+SCAN_SIMULATE ?= tools/simulate.sh
+
+.PHONY: signoff signoff-checks check-final-layout check-clock check-scan check-scan-fault
+
+signoff: final
+	@mkdir -p build/signoff
+	@status=0; \
+	signoff run signoff/pse.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	exit $$status
+
+signoff-checks: check-final-layout check-clock check-scan check-scan-fault check-withdrawn
+
+# Utilization, keep-out, pins, macros, chains, SLVT share and layers
+check-final-layout: $(FLOW_DIR)/pse.final.def
+	CHECK_DEF=$< CHECK_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v CHECK_SDC=$(FLOW_SDC) \
+		$(OPENROAD) -no_init -exit scripts/check_layout.tcl
+
+# Port registers within 30 ps of their mean at every corner
+check-clock: $(FLOW_DIR)/pse.final.def
+	CLOCK_DEF=$< CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef CLOCK_SDC=$(FUNC_SDC) \
+		CLOCK_REPORT=$(FLOW_DIR)/clock_report.txt \
+		$(OPENROAD) -no_init -exit scripts/clock_report.tcl > $(FLOW_LOGS)/clock_report.log 2>&1 \
+		|| { cat $(FLOW_DIR)/clock_report.txt; exit 1; }
+	@cat $(FLOW_DIR)/clock_report.txt
+
+# A pattern through every chain of the final netlist
+check-scan: $(FLOW_DIR)/pse.final.v
+	mkdir -p $(SCAN_DIR)
+	tests/scan/run.sh $< $(FLOW_REPORTS)/scan_chains.txt $(SCAN_DIR)/final $(SCAN_SIMULATE) \
+		> $(SCAN_DIR)/final.log 2>&1 || { grep -v '^warning' $(SCAN_DIR)/final.log | tail -25; exit 1; }
+	@grep -E '^(PASS|FAIL|ERROR)|passed, ' $(SCAN_DIR)/final.log
+
+# The same test must fail on a chain that is one flop short
+check-scan-fault: $(FLOW_DIR)/pse.final.v
+	mkdir -p $(SCAN_DIR)
+	python3 tests/faults/break_chain.py $< $(SCAN_DIR)/broken.v
+	@if tests/scan/run.sh $(SCAN_DIR)/broken.v $(FLOW_REPORTS)/scan_chains.txt $(SCAN_DIR)/broken \
+		$(SCAN_SIMULATE) > $(SCAN_DIR)/broken.log 2>&1; then \
+		echo "check-scan-fault: the broken chain was not found"; exit 1; fi
+	@grep -E 'ERROR|passed, ' $(SCAN_DIR)/broken.log

@@ -61,6 +61,8 @@ set pair_width   [expr {2.0 * $macro_width + $channel}]
 set pair_gap     1.08
 set pair_pitch   [expr {$pair_width + $pair_gap}]
 set keepout      25.0
+set mouth_depth   10.0
+set mouth_margin  4.0
 
 # ======================================================================
 # Pair slots
@@ -147,6 +149,22 @@ foreach index [lsort -integer [dict keys $banks]] place $places {
     set right_lx  [um [[[lindex $pair 1] getBBox] xMin]]
     create_blockage -region [list [um [$left_box xMax]] [um [$left_box yMin]] \
         $right_lx [um [$left_box yMax]]]
+
+    # Each open end of the channel is kept free of the placer's cells, so
+    # that the wires into the pins find room. Without it global routing
+    # overflowed the horizontal layers under bank 0's channel. The block
+    # is soft, because a partial one over the fixed taps fails the
+    # placement check, and repair and tree buffers may still use it.
+    set mouth_lx [expr {[um [$left_box xMax]] - $mouth_margin}]
+    set mouth_ux [expr {$right_lx + $mouth_margin}]
+    set pair_ly  [um [$left_box yMin]]
+    set pair_uy  [um [$left_box yMax]]
+    if {$pair_uy < $core_uy - 1.0} {
+        create_blockage -region [list $mouth_lx $pair_uy $mouth_ux [expr {$pair_uy + $mouth_depth}]] -soft
+    }
+    if {$pair_ly > $core_ly + 1.0} {
+        create_blockage -region [list $mouth_lx [expr {$pair_ly - $mouth_depth}] $mouth_ux $pair_ly] -soft
+    }
     puts [format "bank %d: %s MY, %s R0 at (%.3f %.3f)" $index \
         [[lindex $pair 0] getName] [[lindex $pair 1] getName] $x $y]
 }

@@ -34,6 +34,7 @@ set_propagated_clock [all_clocks]
 read_spef $out_dir/pse.$corner.spef
 write_sdc $out_dir/pse.$mode.$corner.sdc
 
+report_tns
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay min -group_path_count 10 -format end

@@ -118,6 +118,22 @@ foreach inst [$block getInsts] {
 puts [format "INFO  %-22s %.2f%% of the core as placed" utilization_placed \
     [expr {100.0 * $placed_area / $core_area}]]
 
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        continue
+    }
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+        incr slvt
+    }
+}
+set share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
+result [expr {$cells > 0 && $share <= 28.0}] slvt_share \
+    [format "%d of %d cells SLVT, %.1f%% (limit 28%%)" $slvt $cells $share]
+
 # ======================================================================
 # Monitor keep-out
 # ======================================================================
@@ -170,7 +186,11 @@ for {set level 1} {$level <= 9} {incr level} {
 result [expr {[llength $open_layers] == 0}] keepout_routing \
     "routing obstructions on M1 to M9, uncovered: [expr {[llength $open_layers] ? $open_layers : {none}}]"
 
+# Routed wires are decoded point by point, and each straight piece
+# between two points is held against the keep-out
 set intruders 0
+set decoder [odb::dbWireDecoder]
+lassign $keepout_dbu keepout_lx keepout_ly keepout_ux keepout_uy
 foreach net [$block getNets] {
     foreach wire [$net getSWires] {
         foreach box [$wire getWires] {
@@ -180,13 +200,31 @@ foreach net [$block getNets] {
         }
     }
     set wire [$net getWire]
-    if {$wire ne "NULL" && $wire ne "" && ![catch {$wire getBBox} box] && $box ne ""} {
-        if {[overlaps $box {*}$keepout_dbu]} {
-            incr intruders
+    if {$wire eq "NULL" || $wire eq ""} {
+        continue
+    }
+    $decoder begin $wire
+    set last {}
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$op == $odb::dbWireDecoder_PATH || $op == $odb::dbWireDecoder_JUNCTION
+            || $op == $odb::dbWireDecoder_SHORT || $op == $odb::dbWireDecoder_VWIRE} {
+            set last {}
+        } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {$last eq ""} {
+                set last $point
+            }
+            lassign $last x0 y0
+            lassign $point x1 y1
+            if {min($x0, $x1) < $keepout_ux && max($x0, $x1) > $keepout_lx
+                && min($y0, $y1) < $keepout_uy && max($y0, $y1) > $keepout_ly} {
+                incr intruders
+            }
+            set last $point
         }
     }
 }
-result [expr {$intruders == 0}] keepout_wires "$intruders wires in the keep-out"
+result [expr {$intruders == 0}] keepout_wires "$intruders wire pieces in the keep-out"
 
 # ======================================================================
 # Rows
