@@ -332,16 +332,28 @@ module pse_dispatch
   for (genvar l = 0; l < LANES; l++) begin : g_queue
     logic [LANE_RECORD_WIDTH-1:0] head;
 
+    // A slot routed here takes the queue position after the earlier
+    // slots routed here. Positions and slots are both constant indices,
+    // so the mux has no index that depends on data.
+    logic [SLOTS-1:0]       mine;
+    logic [COUNT_WIDTH-1:0] earlier [SLOTS];
+
     always_comb begin
-      int k;
-      k             = 0;
+      for (int s = 0; s < SLOTS; s++) begin
+        mine[s]    = route[s] && (route_lane[s] == LANE_INDEX'(l));
+        earlier[s] = '0;
+        for (int e = 0; e < s; e++) begin
+          earlier[s] = earlier[s] + COUNT_WIDTH'(mine[e]);
+        end
+      end
       queue_push[l] = '0;
       queue_data[l] = '0;
-      for (int s = 0; s < SLOTS; s++) begin
-        if (route[s] && (route_lane[s] == LANE_INDEX'(l))) begin
-          queue_push[l][k]                                        = 1'b1;
-          queue_data[l][k*LANE_RECORD_WIDTH +: LANE_RECORD_WIDTH] = queued[s];
-          k                                                       = k + 1;
+      for (int p = 0; p < SLOTS; p++) begin
+        for (int s = p; s < SLOTS; s++) begin
+          if (mine[s] && (earlier[s] == COUNT_WIDTH'(p))) begin
+            queue_push[l][p]                                        = 1'b1;
+            queue_data[l][p*LANE_RECORD_WIDTH +: LANE_RECORD_WIDTH] = queued[s];
+          end
         end
       end
     end
