@@ -63,7 +63,13 @@ module pse_apb #(
   end
 
   // The core reset flag is asserted asynchronously, so it is synchronized
-  // before it reaches the state flops.
+  // before it decides a response. The flag itself also holds back a new
+  // request: a core reset shorter than the synchronizer's delay would
+  // otherwise end before the response logic sees it, and the core would
+  // execute a request that is then answered with an error. A request
+  // raised on the edge where the flag rises is held high across the core
+  // reset, which gives the core no rising edge, so either outcome of that
+  // edge leaves the access unexecuted and answered with an error.
   pse_sync #(
     .WIDTH       (1),
     .STAGES      (2),
@@ -177,7 +183,7 @@ module pse_apb #(
     end else if (waiting && respond) begin
       waiting <= 1'b0;
       req     <= 1'b0;
-    end else if (waiting && !req && !ack_seen) begin
+    end else if (waiting && !req && !ack_seen && !core_in_reset) begin
       req     <= 1'b1;
     end
   end
