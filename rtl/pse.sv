@@ -188,6 +188,7 @@ module pse
   logic [BANKS-1:0]                   bank_free;
   logic [BANKS-1:0]                   bank_open;
   logic                               merge_busy;
+  logic                               merge_due;
   logic                               merge_hold;
   logic                               committed_any;
   logic                               retag_valid;
@@ -370,6 +371,7 @@ module pse
     .bank_open           (bank_open),
     .merge_busy          (merge_busy),
     .committed_any       (committed_any),
+    .merge_due           (merge_due),
     .merge_done          (merge_done),
     .merge_read_request  (merge_read_request),
     .merge_read_row      (merge_read_row),
@@ -456,7 +458,10 @@ module pse
     .entry_read_data (bank_data[127:0])
   );
 
-  assign idle = ~dispatch_busy & (&lane_idle) & ~merge_busy & ~committed_any & ~cost_busy & queue_empty & (phase != PHASE_STORE);
+  // A committed winner that waits for its parent's decide is no work in
+  // progress; a merge that is due is.
+  assign idle = ~dispatch_busy & (&lane_idle) & ~merge_busy & ~merge_due & ~cost_busy & queue_empty
+              & (phase != PHASE_STORE);
 
   // -------------------------------------------------------------------
   // Banks

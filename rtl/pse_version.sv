@@ -39,6 +39,7 @@ module pse_version
   output logic [BANKS-1:0]        bank_open,
   output logic                    merge_busy,
   output logic                    committed_any,
+  output logic                    merge_due,
   output logic                    merge_done,
 
   // Merge ports
@@ -239,8 +240,10 @@ module pse_version
     end
   end
 
-  assign merge_start = ~merge_active & ~merge_hold & ~retag_valid & committed_any
-                     & ((free_count < 4'(LANES)) | (root_fold & root_children));
+  // A committed winner is folded when the pool runs short of banks or
+  // its root fold is due; otherwise it waits for its parent's decide.
+  assign merge_due   = committed_any & ((free_count < 4'(LANES)) | (root_fold & root_children));
+  assign merge_start = ~merge_active & ~merge_hold & ~retag_valid & merge_due;
 
   always_comb begin
     child_map = '0;
