@@ -5,7 +5,7 @@
 module pse
   import pse_pkg::*;
 #(
-  parameter int LANES       = 4,
+  parameter int LANES       = 3,
   parameter int SLOTS       = (LANES + 1) / 2,
   parameter int SCAN_CHAINS = 20
 ) (
