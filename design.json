@@ -55,7 +55,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=pipeline",
+      "+test=versions",
+      "+test=errors",
+      "+test=tiles",
+      "+test=registers",
+      "+test=resets",
+      "+test=backpressure",
+      "+test=random +seed=11",
+      "+test=random +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

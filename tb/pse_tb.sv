@@ -682,6 +682,8 @@ module pse_tb;
   // Lambda is changed only with no superblock in flight
   task automatic set_lambda(int value);
     wait_drained("lambda change");
+    while (loads.size() != 0 || load_loaded || load_presenting || model.phase == PHASE_LOAD)
+      @(posedge clk);
     if (model.in_superblock)
       fail("bench: lambda change inside a superblock");
     reg_write(REG_LAMBDA, value);
@@ -1127,6 +1129,47 @@ module pse_tb;
     end
     check_monitors("four same-row misses", GAP_NONE, 0, 1);
 
+    // Case C4, delayed miss read followed by reads two cycles apart: M
+    // misses on Z while another lane holds the bank, then A, B and C hit
+    // on X, Y and X at cycles 2, 4 and 6
+    for (int variant = 0; variant < 2; variant++) begin
+      send_record(rec(0, 0, 220, 5, 1));
+      send_record(rec(0, 0, 221, 5, 2), 4);
+      send_record(rec(0, 1, 0, 0));
+      wait_drained("C4 warm-up");
+      beats.push_back(double_beat(rec(0, 0, 222, 5, 3), rec(0, 1, 223 + variant, 5, 0)));
+      send_record(rec(0, 0, 220, 5, 4), 1);
+      send_record(rec(0, 0, 221, 5, 0), 1);
+      send_record(rec(0, 0, 220, 5, 2), 1);
+      beats.push_back(double_beat(ends(rec(0, 1, 0, 0)), decides(rec(0, 0, 221, 5, 1), 0, 1)));
+      wait_drained("C4 delayed miss read followed by reads two cycles apart");
+    end
+
+    // Case C5, hit behind a second-lookup miss, then a record after a gap:
+    // M misses at cycle 0 into B0, a parent or a committed winner, A hits
+    // at cycle 2 and C hits the same row at cycle 6, with no contention
+    for (int variant = 0; variant < 3; variant++) begin
+      if (variant == 1) begin
+        send_record(ends(rec(0, 0, 226, 5, 1), 1));
+      end else if (variant == 2) begin
+        send_record(ends(rec(0, 0, 227, 5, 1), 1));
+        send_record(decides(rec(1, 0, 226, 5, 2), 0));
+      end
+      send_record(rec(variant > 0, 1, 225, 5, 3));
+      wait_drained("C5 warm-up");
+      clear_counters();
+      send_record(rec(variant > 0, 1, 226, 5, 4));
+      send_record(rec(variant > 0, 1, 225, 5, 0), 1);
+      send_record(rec(variant > 0, 1, 225, 5, 2), 3);
+      if (variant == 0) begin
+        send_record(decides(rec(0, 1, 0, 0), 0, 1), 20);
+      end else begin
+        send_record(decides(rec(1, 1, 0, 0), variant == 1 ? 0 : 64), 20);
+        send_record(decides(rec(0, 2, 0, 0, 0, 0, 1 << 30), 0, 1));
+      end
+      check_monitors($sformatf("C5 hit behind a second-lookup miss %0d", variant), GAP_ANY, 1, 1);
+    end
+
     close_tile();
     checkpoint("pipeline end");
   endtask
@@ -1272,6 +1315,48 @@ module pse_tb;
     send_records(list);
     wait_drained("oldest child first");
     checkpoint("directed versions");
+
+    // Case C1, decide overtakes a queued branch end: A's end waits behind
+    // misses of its siblings on other rows of B0 while B's decide arrives
+    for (int variant = 0; variant < 3; variant++) begin
+      list.delete();
+      if (variant == 2) begin
+        list.push_back(ends(rec(0, 0, 204, 5, 1, 0, 0)));
+        list.push_back(ends(rec(0, 2, 202, 5, 2)));
+      end else begin
+        list.push_back(ends(rec(0, 2, 202, 5, 2)));
+        list.push_back(ends(rec(0, 3, 203, 5, 3)));
+        list.push_back(ends(rec(0, 0, 204 - variant, 5, 1, 0, 0)));
+      end
+      list.push_back(decides(rec(0, 1, 205, 5, 4), 0, 1));
+      list.push_back(decides(rec(0, 0, 204, 5, 0), 0, 1));
+      send_records(list);
+      wait_drained("C1 decide overtakes a queued branch end");
+    end
+
+    // Case C2, child opens before the SPLIT branch's last write, which is
+    // a miss that meets a sibling's miss
+    list.delete();
+    list.push_back(rec(0, 1, 211, 5, 2));
+    list.push_back(ends(rec(0, 0, 210, 5, 1), 1));
+    list.push_back(rec(1, 0, 210, 5, 3));
+    list.push_back(decides(rec(1, 0, 210, 5, 4), 0));
+    list.push_back(ends(rec(0, 1, 212, 5, 0)));
+    list.push_back(decides(rec(0, 2, 210, 5, 1, 90000), 0, 1));
+    send_records(list);
+    wait_drained("C2 child opens before the SPLIT branch's last write");
+
+    // Case C3, next block opens before the decide re-tags
+    list.delete();
+    list.push_back(rec(0, 0, 215, 5, 1));
+    list.push_back(ends(rec(0, 0, 216, 5, 2), 1));
+    list.push_back(decides(rec(1, 0, 215, 5, 0), 0));
+    list.push_back(rec(1, 1, 215, 5, 4));
+    list.push_back(decides(rec(1, 1, 216, 5, 3), 64));
+    list.push_back(decides(rec(0, 1, 215, 5, 1, 90000), 0, 1));
+    send_records(list);
+    wait_drained("C3 next block opens before the decide re-tags");
+    checkpoint("model cases");
 
     // Full pool: four ancestors and four leaf candidates, many rows, and
     // decides that follow a leaf decide while its fold still runs
@@ -1770,27 +1855,37 @@ module pse_tb;
     wait_cycles(300);
     checkpoint("core reset after two writes");
 
-    // A 3-cycle core pulse while a lambda write waits for the core
-    set_lambda(403);
-    fork
-      apb_access(1'b1, REG_LAMBDA, 404, rdata, error, completed, waits);
-      begin
-        @(apb_edge);
-        @(apb_edge);
-        #(1.0);
-        assert_core_reset();
-        while (core_reset_open)
+    // A 3-cycle core pulse in the setup phase of a lambda write, then one
+    // while the write waits for the core in its access phase. A write
+    // that ends with pslverr must leave no trace.
+    for (int phase = 0; phase < 2; phase++) begin
+      set_lambda(403);
+      fork
+        apb_access(1'b1, REG_LAMBDA, 404 + phase, rdata, error, completed, waits);
+        begin
+          @(apb_edge);
+          @(apb_edge);
+          if (phase == 1)
+            @(apb_edge);
+          #(1.0);
+          assert_core_reset();
+          while (core_reset_open)
+            @(posedge clk);
           @(posedge clk);
-        @(posedge clk);
-        #(period_ns * 0.4);
-        release_core_reset();
-      end
-    join
-    if (!completed || !error)
-      fail($sformatf("lambda write cut by a core pulse: completed %b pslverr %b", completed, error));
-    load_tile();
-    wait_cycles(300);
-    checkpoint("core pulse in mid-write");
+          #(period_ns * 0.4);
+          release_core_reset();
+        end
+      join
+      if (!completed)
+        fail("lambda write cut by a core pulse does not complete");
+      if (phase == 1 && !error)
+        fail("lambda write waiting for the core completes without pslverr across a core pulse");
+      if (!error)
+        model.write_lambda(404 + phase);
+      load_tile();
+      wait_cycles(300);
+      checkpoint($sformatf("core pulse in the %s phase of a write", phase ? "access" : "setup"));
+    end
 
     // Accesses while the core is held in reset
     #(period_ns * 0.3);
@@ -2012,6 +2107,8 @@ module pse_tb;
   // Main
   // ===================================================================
 
+  bit run_started = 1'b0;
+
   initial begin
     int errors;
     void'($value$plusargs("test=%s", test_name));
@@ -2047,20 +2144,32 @@ module pse_tb;
     end
 
     case (test_name)
-      "workload":     test_workload();
-      "pipeline":     test_pipeline();
-      "versions":     test_versions();
-      "errors":       test_errors();
-      "tiles":        test_tiles();
-      "registers":    test_registers();
-      "resets":       test_resets();
-      "backpressure": test_backpressure();
-      "random":       test_random();
-      default:    fail($sformatf("unknown test %s", test_name));
+      "workload", "pipeline", "versions", "errors", "tiles", "registers", "resets",
+      "backpressure", "random": begin
+        run_started = 1'b1;
+      end
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
     endcase
+  end
 
+  // Each run has a process of its own, which keeps the simulator's code
+  // for one process small enough to build quickly
+  task automatic end_of_run();
     wait_drained("end of run");
     finish_run();
-  end
+  endtask
+
+  initial begin wait (run_started); if (test_name == "workload")     begin test_workload();     end_of_run(); end end
+  initial begin wait (run_started); if (test_name == "pipeline")     begin test_pipeline();     end_of_run(); end end
+  initial begin wait (run_started); if (test_name == "versions")     begin test_versions();     end_of_run(); end end
+  initial begin wait (run_started); if (test_name == "errors")       begin test_errors();       end_of_run(); end end
+  initial begin wait (run_started); if (test_name == "tiles")        begin test_tiles();        end_of_run(); end end
+  initial begin wait (run_started); if (test_name == "registers")    begin test_registers();    end_of_run(); end end
+  initial begin wait (run_started); if (test_name == "resets")       begin test_resets();       end_of_run(); end end
+  initial begin wait (run_started); if (test_name == "backpressure") begin test_backpressure(); end_of_run(); end end
+  initial begin wait (run_started); if (test_name == "random")       begin test_random();       end_of_run(); end end
 
 endmodule
