@@ -67,6 +67,7 @@ report_results
 report_results > $out/pse.results.txt
 report_cell_usage > $out/pse.cells.txt
 report_checks -path_count 20 > $out/pse.paths.txt
+report_checks -path_count 5000 -slack_max 0 -format end > $out/pse.endpoints.txt
 
 write_netlist -flat -paths $out/pse.synth.v
 write_netlist $out/pse.hier.v
