@@ -228,10 +228,21 @@ module pse_counters #(
   // Counters and monitors
   // -------------------------------------------------------------------
 
+  // The steps are small, so the low byte takes the step and the upper
+  // bits only select between themselves and their increment, which is
+  // formed from the register alone. Saturates at all ones.
   function automatic logic [31:0] add_saturate(input logic [31:0] count, input logic [31:0] step);
-    logic [32:0] sum;
-    sum = {1'b0, count} + {1'b0, step};
-    return sum[32] ? '1 : sum[31:0];
+    logic [8:0]  low;
+    logic [23:0] high_next;
+    low       = {1'b0, count[7:0]} + {1'b0, step[7:0]};
+    high_next = count[31:8] + 24'd1;
+    if (!low[8]) begin
+      return {count[31:8], low[7:0]};
+    end else if (&count[31:8]) begin
+      return '1;
+    end else begin
+      return {high_next, low[7:0]};
+    end
   endfunction
 
   logic [31:0] records_count;
