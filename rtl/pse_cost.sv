@@ -82,6 +82,8 @@ module pse_cost
       end else if (|close_valid) begin
         between_superblocks <= 1'b0;
       end
+      // No update in a cycle with a close, so the product formed in the
+      // next cycle still sees the lambda of its own superblock.
       if (between_superblocks & ~(|close_valid)) begin
         lambda_active <= lambda_pending;
       end
@@ -92,11 +94,15 @@ module pse_cost
   // Cost of a closed branch
   // -------------------------------------------------------------------
 
+  logic [LANES-1:0]   rate_valid;
+  logic [27:0]        rate_held          [LANES];
+  logic [3:0]         rate_bank          [LANES];
+  logic [31:0]        rate_distortion    [LANES];
   logic [LANES-1:0]   product_valid;
   logic [3:0]         product_bank       [LANES];
-  logic [43:0]        product            [LANES];
+  logic [4*23-1:0]    product            [LANES];
   logic [31:0]        product_distortion [LANES];
-  logic [43:0]        product_next       [LANES];
+  logic [4*23-1:0]    product_next       [LANES];
   logic [44:0]        cost_sum           [LANES];
   logic [LANES-1:0]   formed_valid;
   logic [3:0]         formed_bank        [LANES];
@@ -104,29 +110,46 @@ module pse_cost
   logic [39:0]        formed_cost        [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    pse_lambda_mult u_mult (
-      .lambda  (lambda_active),
-      .rate    (close_rate[l*28 +: 28]),
-      .product (product_next[l])
-    );
-
+    // The closing sums are taken next to the multipliers first, so that
+    // the wires from the lanes and the product have a cycle each.
     always_ff @(posedge clk) begin
       if (!reset_n) begin
+        rate_valid[l]    <= 1'b0;
         product_valid[l] <= 1'b0;
       end else begin
-        product_valid[l] <= close_valid[l];
+        rate_valid[l]    <= close_valid[l];
+        product_valid[l] <= rate_valid[l];
       end
     end
 
     always_ff @(posedge clk) begin
       if (close_valid[l]) begin
-        product[l]            <= product_next[l];
-        product_bank[l]       <= close_bank[l*4 +: 4];
-        product_distortion[l] <= close_distortion[l*32 +: 32];
+        rate_held[l]       <= close_rate[l*28 +: 28];
+        rate_bank[l]       <= close_bank[l*4 +: 4];
+        rate_distortion[l] <= close_distortion[l*32 +: 32];
       end
     end
 
-    assign cost_sum[l] = 45'(product[l]) + 45'(product_distortion[l]);
+    pse_lambda_mult u_mult (
+      .lambda   (lambda_active),
+      .rate     (rate_held[l]),
+      .partials (product_next[l])
+    );
+
+    always_ff @(posedge clk) begin
+      if (rate_valid[l]) begin
+        product[l]            <= product_next[l];
+        product_bank[l]       <= rate_bank[l];
+        product_distortion[l] <= rate_distortion[l];
+      end
+    end
+
+    // D + lambda * R, with partial product d taken 7*d bits up
+    assign cost_sum[l] = 45'(product[l][0 +: 23])
+                       + (45'(product[l][23 +: 23]) << 7)
+                       + (45'(product[l][46 +: 23]) << 14)
+                       + (45'(product[l][69 +: 23]) << 21)
+                       + 45'(product_distortion[l]);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -377,7 +400,7 @@ module pse_cost
     end
   end
 
-  assign busy          = (|close_valid) | (|product_valid) | (|formed_valid) | sum_add;
+  assign busy          = (|close_valid) | (|rate_valid) | (|product_valid) | (|formed_valid) | sum_add;
   assign decision_sent = dec_valid & dec_ready;
   assign queue_room    = (queue_count < 3'(QUEUE_DEPTH));
   assign queue_empty   = ~queue_valid & ~dec_valid;
