@@ -27,11 +27,11 @@ an address-shared pair of 256x64 macros with the same latencies and
 throughput. No ``fakeram_256x128`` view, instance or reference may exist
 anywhere in the build, and the build fails if one survives.
 
-The sizing parameter ``LANES`` is planned at 4 and accepted from 3 to 6. The
-block retires ``LANES``/2 single-row symbols per cycle, which is 2 at four
-lanes, and a candidate beat carries ``SLOTS`` = ceil(``LANES``/2) records.
-``LANES`` is set at the first synthesis by the rule of section 9.4, and the
-cell count of that run is recorded in runs/.
+The sizing parameter ``LANES`` is accepted from 3 to 6 and is set to 3 by
+the rule of section 9.4. The block retires ``LANES``/2 single-row symbols per
+cycle, which is 1.5 at three lanes, and a candidate beat carries ``SLOTS`` =
+ceil(``LANES``/2) = 2 records. The cell counts that set ``LANES`` are recorded
+in runs/ (synth-001 and place-003).
 
 The ports, the record, row and decision formats, the registers and the
 outcome of requests that meet on one resource are given in the interface
@@ -490,6 +490,14 @@ estimate (4,500 in the lane and 1,400 of the version manager's selects). At
 57,000 cells for four lanes, three lanes would give about 51,000 and come
 nearer, for a target of 1.5 symbols per cycle with ``SLOTS`` still 2. The
 choice is made on the measured count and recorded in runs/.
+
+The first synthesis gave 59,202 cells at four lanes (69,297 instances as
+placed) and 49,074 at three, so ``LANES`` is 3. With the later timing
+changes the three-lane build has 52,312 cells and 59,774 instances as placed
+(run place-003), 20% above the 50,000 of the plan, while four lanes would
+give about 72,000. The excess lies mainly in the cost unit, which holds a
+multiplier per lane and the best cost and split sums of every level, and is
+three times its estimate.
 
 10 Floorplan and clocking
 =========================

@@ -6,3 +6,6 @@ ir-001,b69da68,floorplan,,,,,,,,"static drop at 1.5 mW per SRAM: VDD 0.48%, VSS 
 place-002,0df0fa0,global_place,-617.5,-347765.2,9.2,0.0987,,69290,22343.6,"setup repair after detailed placement; scan enable tree kept; merge row search, lambda product, lane stage A still miss"
 place-002,0df0fa0,detail_place,-593.9,-341467.4,9.3,,,69297,22344.3,"setup repair after detailed placement; scan enable tree kept; merge row search, lambda product, lane stage A still miss"
 place-002,0df0fa0,repair,-219.5,-56754.0,9.3,,,69281,22392.3,"setup repair after detailed placement; scan enable tree kept; merge row search, lambda product, lane stage A still miss"
+place-003,ac7a4a7,global_place,27.9,0.0,0.2,0.0986,,59762,21280.6,"LANES 3; cost product from a local rate copy; counters split; setup met at placement"
+place-003,ac7a4a7,detail_place,28.6,0.0,0.1,,,59774,21281.4,"LANES 3; cost product from a local rate copy; counters split; setup met at placement"
+place-003,ac7a4a7,repair,58.6,0.0,1.2,,,59695,21347.7,"LANES 3; cost product from a local rate copy; counters split; setup met at placement"
