@@ -10,12 +10,12 @@ Hitching-PSE design review
 1 Method
 ========
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and were given only the requirements and the plan. They worked concrete
-cases through it step by step, recomputed its budgets across boundaries and
-corners, and reported only faults that they could show with a failing case.
-The plan was then fixed. A second pass over the fixed plan found six further
-cases (S1 to S6). Every fix below is part of the specification
+The plan was reviewed before any design work, from the requirements and the
+plan alone. Concrete cases were worked through it step by step, its budgets
+were recomputed across boundaries and corners, and only faults that could be
+shown with a failing case were kept. The plan was then fixed. A second pass
+over the fixed plan found six further cases (S1 to S6), each of which held
+for the plan. Every fix below is part of the specification
 (doc/spec.rst), and the section that holds it is given in brackets.
 
 A finding is high when it gives a wrong result, a hang or a missed target in
@@ -92,41 +92,45 @@ R12   With one feed point per bump and bumps      medium    Each bump feeds the 
       50 um apart, the macro rows at about                  its pad, and M8 and M9 are widened      floorplan
       1.6 W/mm2 were estimated above the 2%                 over the macro rows (10.4).
       drop limit.
-S1    Two records of candidate B still wait in    high      A decide takes effect in stream order   directed bench run (see
-      lane 1's FIFO when candidate C's last                 and waits for every record accepted     tb/pse_tb.sv)
-      record, carrying the decide, reaches the              before it in every lane. Only a branch
+S1    Two records of candidate B still wait in    high      A decide takes effect in stream order   versions run, case "C1
+      lane 1's FIFO when candidate C's last                 and waits for every record accepted     decide overtakes a queued
+      record, carrying the decide, reaches the              before it in every lane. Only a branch  branch end"
       cost unit through lane 2. B's cost is                 whose end does not precede it, and
       compared without them, and B's bank is                undecided deeper branches, are closed
       cleared with two writes still to come.                as losers (4.3).
-S2    A SPLIT branch at level 2 ends with its     high      A record that opens a branch is held    directed bench run (see
-      last write still in stage W when its first            in dispatch until its parent has        tb/pse_tb.sv)
-      child at level 3 opens, and the child's               closed and every earlier decide has
-      view reads the row before that write. A               finished its rollback and re-tag, and
-      child opened while an earlier decide is               only then is its view set (4.3).
+S2    A SPLIT branch at level 2 ends with its     high      A record that opens a branch is held    versions run, cases "C2
+      last write still in stage W when its first            in dispatch until its parent has        child opens before the
+      child at level 3 opens, and the child's               closed and every earlier decide has     SPLIT branch's last write"
+      view reads the row before that write. A               finished its rollback and re-tag, and   and "C3 next block opens
+      child opened while an earlier decide is               only then is its view set (4.3).        before the decide re-tags"
       still re-tagging its winner misses the
       winner's bank altogether.
-S3    A lane's miss waits one cycle for a shared  high      A delayed read stalls the lookups       directed bench run (see
-      bank that a merge copy holds. The next                behind it, so reads of one lane stay    tb/pse_tb.sv)
-      symbol, on the same row two cycles behind,            at least two cycles apart and the
+S3    A lane's miss waits one cycle for a shared  high      A delayed read stalls the lookups       pipeline run, case "C4
+      bank that a merge copy holds. The next                behind it, so reads of one lane stay    delayed miss read followed
+      symbol, on the same row two cycles behind,            at least two cycles apart and the       by reads two cycles apart"
       now reads one cycle after it and reaches              forward and write-hold registers
       stage A before the first result is in the             suffice (3.2).
       forward register, so it adapts a stale
       row.
-S4    A core reset pulse of two ``clk`` cycles    high      The core-in-reset flag of the ``pclk``  directed bench run (see
-      falls between two ``pclk`` edges while a              side is a ``pse_reset_sync`` that       tb/pse_tb.sv)
-      ``LAMBDA`` write waits for its                        ``rst_n`` asserts and ``pclk``
-      acknowledge. The core forgets the request,            releases, so a pulse of any length
+S4    A core reset pulse of two ``clk`` cycles    high      The core-in-reset flag of the ``pclk``  registers run, "core pulse
+      falls between two ``pclk`` edges while a              side is a ``pse_reset_sync`` that       in the setup phase" and
+      ``LAMBDA`` write waits for its                        ``rst_n`` asserts and ``pclk``          "in the access phase of a
+      acknowledge. The core forgets the request,            releases, so a pulse of any length      write"
       the ``pclk`` side never samples the reset,            drops the request and the access
-      and the access waits forever with                     completes with ``apb_pslverr`` (8.2).
-      ``apb_pready`` low.
-S5    At the picture's right edge only the left   high      Record bits 92:85 carry the block       directed bench run (see
-      half of a superblock lies inside, and the             index, and the decision copies it from  tb/pse_tb.sv)
+      and the access waits forever with                     completes with ``apb_pslverr``. No
+      ``apb_pready`` low.                                   request is raised while the flag is
+                                                            high, so a pulse that ends before the
+                                                            response logic sees it cannot let the
+                                                            core execute an access answered with
+                                                            an error (8.2).
+S5    At the picture's right edge only the left   high      Record bits 92:85 carry the block       versions run, case "right
+      half of a superblock lies inside, and the             index, and the decision copies it from  edge"
       producer sends only the 64x64 blocks with             the record that carries the decide
       Z-order indices 0 and 128. An index                   (6).
       counted from the decisions gives the
       second one index 64.
-S6    ``LAMBDA`` is written while the candidates  high      A lambda write goes to a pending        directed bench run (see
-      of a 16x16 block are priced. Candidate A's            register that becomes active only       tb/pse_tb.sv)
+S6    ``LAMBDA`` is written while the candidates  high      A lambda write goes to a pending        registers run, "lambda at
+      of a 16x16 block are priced. Candidate A's            register that becomes active only       the boundary"
       cost is formed with the old lambda and                between superblocks (6).
       candidate B's with the new one, and the
       decide compares the two.
