@@ -276,7 +276,9 @@ in reset ``cand_ready``, ``ctxld_ready``, ``dec_valid`` and ``ctxst_valid``
 are low. ``ctxld_ready`` rises within 4 ``clk`` cycles after ``rst_n`` is
 released. An APB access that needs the core while the core is in reset
 completes at once with ``apb_pslverr`` high, and a core reset pulse of any
-length completes an access already waiting for the core in the same way.
+length completes an access already waiting for the core in the same way. An
+access that completes with ``apb_pslverr`` has no effect in the core, and
+the reset values hold after a write that was cut by a core reset.
 
 An APB reset (``presetn``) alone leaves the core running and keeps the
 lambdas. While it is asserted ``apb_pready`` is low and no transfer
