@@ -1314,6 +1314,37 @@ module pse_tb;
     list.push_back(decides(rec(0, 1, 100, 6, 5), 0, 1));
     send_records(list);
     wait_drained("oldest child first");
+
+    // SPLIT branch behind open siblings. From an idle pool, each plain
+    // candidate holds a lane and a bank while the SPLIT branch opens, so
+    // the SPLIT branch closes from lane k and bank k+1 (one further at
+    // level 1), and its children wait for that close.
+    for (int plain = 0; plain < lanes; plain++) begin
+      for (int depth = 0; depth < 2; depth++) begin
+        wait_idle("SPLIT branch behind open siblings");
+        list.delete();
+        if (depth == 1)
+          list.push_back(ends(rec(0, 15, 160, 5, 1), 1));
+        for (int tag = 0; tag < plain; tag++)
+          list.push_back(rec(depth, tag, 161 + tag, 5, tag));
+        list.push_back(rec(depth, 9, 164, 5, 2));
+        for (int tag = 0; tag < plain; tag++)
+          list.push_back(ends(rec(depth, tag, 164, 5, 3, 20000)));
+        list.push_back(ends(rec(depth, 9, 165, 5, 4, 10), 1));
+        list.push_back(rec(depth + 1, 1, 164, 5, 0));
+        list.push_back(ends(rec(depth + 1, 1, 166, 5, 1)));
+        list.push_back(decides(rec(depth + 1, 2, 165, 5, 2), 0));
+        list.push_back(decides(rec(depth, 12, 164, 5, 3, 90000), 0, depth == 0));
+        if (depth == 1)
+          list.push_back(decides(rec(0, 14, 160, 5, 1, 90000), 0, 1));
+        group.delete();
+        foreach (list[i])
+          group.push_back(single_beat(list[i]));
+        send(group);
+        group.delete();
+        wait_drained($sformatf("SPLIT branch behind %0d open siblings at level %0d", plain, depth));
+      end
+    end
     checkpoint("directed versions");
 
     // Case C1, decide overtakes a queued branch end: A's end waits behind
