@@ -669,6 +669,12 @@ module pse_tb;
       high = model.dropped + SLOTS * model.keep_beats;
       if (value != low && value != high)
         fail($sformatf("%s: DROPPED %0d, expected %0d or %0d", what, value, low, high));
+
+      // Every fold frees a bank that a decide committed, and at most the
+      // eight pool banks were committed before the last clear
+      reg_read(REG_MERGES, value);
+      if (value > model.decisions + 8)
+        fail($sformatf("%s: MERGES %0d after %0d decisions", what, value, model.decisions));
     end
     reg_expect(REG_LAMBDA, {16'h0, model.lambda_pending}, {what, " LAMBDA"});
     reg_expect(REG_LAMBDA_ACTIVE, {16'h0, model.lambda_active}, {what, " LAMBDA_ACTIVE"});
@@ -1823,6 +1829,17 @@ module pse_tb;
     list[$] = decides(list[$], 0, 1);
     send_records(list);
     checkpoint("counters");
+
+    // One-record superblocks past 256 folds. Each winner is a root child
+    // that the superblock end folds into B0, so MERGES counts superblocks.
+    clear_counters();
+    list.delete();
+    for (int i = 0; i < 300; i++)
+      list.push_back(decides(rec(0, i % 16, 20 + i % 50, 4, i % 4, 10, 10), 0, 1));
+    send_records(list, 100);
+    checkpoint("one-record superblocks");
+    for (int i = 0; i < 3; i++)
+      reg_expect(REG_MERGES, 300, "MERGES after 300 superblocks");
 
     // A lambda written during a superblock waits for its end
     set_lambda(100);
