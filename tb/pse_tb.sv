@@ -981,7 +981,7 @@ module pse_tb;
                                    (rows[i] < 0) ? 0 : random.range(2, 9), coef_max, distortion_max));
   endfunction
 
-  task automatic check_monitors(string what, int gap, bit hits, bit misses);
+  task automatic check_monitors(string what, int gap, bit hits, bit misses, int hit_exact = -1);
     bit [31:0] hit;
     bit [31:0] miss;
     bit [31:0] dependent;
@@ -991,6 +991,8 @@ module pse_tb;
     reg_read(REG_GAP, dependent);
     if (hit > 6 || (hits && hit == 0) || (!hits && hit != 0))
       fail($sformatf("%s: HIT_LATENCY_MAX %0d", what, hit));
+    if (hit_exact >= 0 && hit != hit_exact)
+      fail($sformatf("%s: HIT_LATENCY_MAX %0d, expected %0d", what, hit, hit_exact));
     if (miss > 9 || (misses && miss == 0) || (!misses && miss != 0))
       fail($sformatf("%s: MISS_LATENCY_MAX %0d", what, miss));
     if (gap == GAP_NONE && dependent != 32'hFFFF_FFFF)
@@ -1025,9 +1027,11 @@ module pse_tb;
     add_branch(list, 0, 0, rows);
     list[$] = decides(list[$], 0, 1);
     send_records(list);
-    check_monitors("back-to-back same row", 2, 1, 0);
+    check_monitors("back-to-back same row", 2, 1, 0, 5);
 
-    // Arrival gaps of 2, 3 and 4 cycles on one row and on two rows
+    // Arrival gaps of 2, 3 and 4 cycles on one row and on two rows. A hit
+    // is written at E5, and a gap of 3 puts every read on the previous
+    // write's cycle, which holds that write to E6.
     for (int gap = 2; gap <= 4; gap++) begin
       send_record(rec(0, 1, 20, 5, 1));
       wait_drained("gap warm-up");
@@ -1035,7 +1039,7 @@ module pse_tb;
       for (int i = 0; i < 12; i++)
         send_record((i == 11) ? decides(rec(0, 1, 20, 5, i % 5), 0, 1) : rec(0, 1, 20, 5, i % 5),
                     (i == 0) ? 0 : gap - 1);
-      check_monitors($sformatf("gap %0d same row", gap), gap, 1, 0);
+      check_monitors($sformatf("gap %0d same row", gap), gap, 1, 0, (gap == 3) ? 6 : 5);
 
       send_record(rec(0, 2, 21, 6, 2));
       send_record(rec(0, 2, 22, 6, 3), 6);
@@ -1044,7 +1048,7 @@ module pse_tb;
       for (int i = 0; i < 12; i++)
         send_record((i == 11) ? decides(rec(0, 2, 21 + i % 2, 6, i % 6), 0, 1) : rec(0, 2, 21 + i % 2, 6, i % 6),
                     (i == 0) ? 0 : gap - 1);
-      check_monitors($sformatf("gap %0d two rows", gap), GAP_NONE, 1, 0);
+      check_monitors($sformatf("gap %0d two rows", gap), GAP_NONE, 1, 0, (gap == 3) ? 6 : 5);
     end
 
     // Mixed gaps of 1 to 4 cycles on two rows, one and two lanes
