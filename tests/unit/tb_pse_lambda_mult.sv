@@ -8,15 +8,20 @@ module tb;
 
   `include "tb_check.svh"
 
-  logic [15:0] lambda;
-  logic [27:0] rate;
-  logic [43:0] product;
+  logic [15:0]   lambda;
+  logic [27:0]   rate;
+  logic [91:0]   partials;
+  logic [43:0]   product;
 
   pse_lambda_mult u_dut (
-    .lambda  (lambda),
-    .rate    (rate),
-    .product (product)
+    .lambda   (lambda),
+    .rate     (rate),
+    .partials (partials)
   );
+
+  // The cost unit adds partial product d taken 7*d bits up
+  assign product = 44'(partials[0 +: 23]) + (44'(partials[23 +: 23]) << 7)
+                 + (44'(partials[46 +: 23]) << 14) + (44'(partials[69 +: 23]) << 21);
 
   task automatic apply(input logic [15:0] a, input logic [27:0] b);
     logic [43:0] expected;
