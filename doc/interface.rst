@@ -14,7 +14,7 @@ The ``pse`` block prices the symbols of candidate partitions with adaptive
 CDFs, keeps one CDF version per candidate branch, and decides the winning
 partition at each level from 128x128 (level 0) down to 8x8 (level 4). This
 document gives what is seen at the ports and in the registers, fully enough
-to verify the block from. The build parameter ``LANES`` is 4, so ``SLOTS``
+to verify the block from. The build parameter ``LANES`` is 3, so ``SLOTS``
 is 2 and a candidate beat is 256 bits wide.
 
 Every port is registered at the block edge. All ``clk`` outputs come straight
@@ -348,7 +348,8 @@ lookup, and every other symbol is a miss. The dependent gap is the number of
 cycles between the lookups of two consecutive symbols of one lane on the same
 row. ``HIT_LATENCY_MAX`` must not exceed 6, ``MISS_LATENCY_MAX`` 9 without
 contention, and ``DEPENDENT_GAP_MIN`` is 2 when such symbols arrive back to
-back.
+back. Each lane counts a latency in 4 bits, so a latency above 15 cycles,
+which only a wait behind a merge copy can give, reads as 15.
 
 9.5 Meeting requests
 --------------------
@@ -375,6 +376,6 @@ Two loads of one row                       The later one wins
 =============
 
 Each lane retires one single-row symbol every two cycles on rows already in
-its trial bank, so four lanes sustain two symbols per cycle. Partition-search
+its trial bank, so three lanes sustain 1.5 symbols per cycle. Partition-search
 traffic runs below this rate, because a new branch starts with an empty trial
 bank and leaf blocks wait for folds.
