@@ -2174,9 +2174,13 @@ module pse_tb;
     if (errors != 0)
       fail($sformatf("reference model fails %0d worked examples", errors));
 
-    // Power-on reset of both domains
+    // Power-on reset of both domains. rst_n is low from time 0 without a
+    // falling edge, so the synchronizer takes the reset on the first clock
+    // edge rather than at once, and the core ports are reset one edge later
+    // than after a reset asserted between edges. That edge is not counted.
     assert_core_reset();
-    presetn = 1'b0;
+    core_fall_edges = -1;
+    presetn         = 1'b0;
     #(60.3);
     presetn         = 1'b1;
     pclk_rise_edges = 0;
