@@ -492,6 +492,7 @@ module pse
     .LANES (LANES)
   ) u_bank_0 (
     .clk                 (clk),
+    .rst_n               (core_rst_n),
     .read_request        (bank_read_request[0]),
     .read_retry          (lane_read_retry),
     .read_row            (lane_read_row),
@@ -520,6 +521,7 @@ module pse
     .LANES (LANES)
   ) u_bank_1 (
     .clk                 (clk),
+    .rst_n               (core_rst_n),
     .read_request        (bank_read_request[1]),
     .read_retry          (lane_read_retry),
     .read_row            (lane_read_row),
@@ -548,6 +550,7 @@ module pse
     .LANES (LANES)
   ) u_bank_2 (
     .clk                 (clk),
+    .rst_n               (core_rst_n),
     .read_request        (bank_read_request[2]),
     .read_retry          (lane_read_retry),
     .read_row            (lane_read_row),
@@ -576,6 +579,7 @@ module pse
     .LANES (LANES)
   ) u_bank_3 (
     .clk                 (clk),
+    .rst_n               (core_rst_n),
     .read_request        (bank_read_request[3]),
     .read_retry          (lane_read_retry),
     .read_row            (lane_read_row),
@@ -604,6 +608,7 @@ module pse
     .LANES (LANES)
   ) u_bank_4 (
     .clk                 (clk),
+    .rst_n               (core_rst_n),
     .read_request        (bank_read_request[4]),
     .read_retry          (lane_read_retry),
     .read_row            (lane_read_row),
@@ -632,6 +637,7 @@ module pse
     .LANES (LANES)
   ) u_bank_5 (
     .clk                 (clk),
+    .rst_n               (core_rst_n),
     .read_request        (bank_read_request[5]),
     .read_retry          (lane_read_retry),
     .read_row            (lane_read_row),
@@ -660,6 +666,7 @@ module pse
     .LANES (LANES)
   ) u_bank_6 (
     .clk                 (clk),
+    .rst_n               (core_rst_n),
     .read_request        (bank_read_request[6]),
     .read_retry          (lane_read_retry),
     .read_row            (lane_read_row),
@@ -688,6 +695,7 @@ module pse
     .LANES (LANES)
   ) u_bank_7 (
     .clk                 (clk),
+    .rst_n               (core_rst_n),
     .read_request        (bank_read_request[7]),
     .read_retry          (lane_read_retry),
     .read_row            (lane_read_row),
@@ -716,6 +724,7 @@ module pse
     .LANES (LANES)
   ) u_bank_8 (
     .clk                 (clk),
+    .rst_n               (core_rst_n),
     .read_request        (bank_read_request[8]),
     .read_retry          (lane_read_retry),
     .read_row            (lane_read_row),

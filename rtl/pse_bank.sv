@@ -6,6 +6,7 @@ module pse_bank #(
   parameter int LANES = 4
 ) (
   input  logic                     clk,
+  input  logic                     rst_n,
 
   // Lane reads
   input  logic [LANES-1:0]         read_request,
@@ -156,8 +157,10 @@ module pse_bank #(
   assign owner = {load_grant, store_grant, merge_write_grant, |read_grant, |write_grant, merge_read_grant};
 
   always_ff @(posedge clk) begin
-    assert ((owner & (owner - 6'd1)) == '0)
-      else $error("pse_bank: two port owners in one cycle");
+    if (rst_n) begin
+      assert ((owner & (owner - 6'd1)) == '0)
+        else $error("pse_bank: two port owners in one cycle");
+    end
   end
 
 endmodule
