@@ -246,7 +246,9 @@ SCAN_SIMULATE ?= tools/simulate.sh
 
 .PHONY: signoff signoff-checks check-final-layout check-clock check-scan check-scan-fault
 
-signoff: final
+# The bump feed points follow the floorplan's M9 straps, so they are
+# written again first; a change shows in the checkout
+signoff: final power-sources
 	@mkdir -p build/signoff
 	@status=0; \
 	signoff run signoff/pse.toml -j $(SIGNOFF_JOBS) || status=1; \

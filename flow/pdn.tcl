@@ -68,8 +68,10 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.4 -pitch $pitch -offse
 add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 1.0 -pitch $dense -offset $north_offset \
     -number_of_straps $north_count
 
-# M9 carries the supply pins, at its widest
-add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 4.0 -pitch $pitch -offset 1.0
+# M9 carries the supply pins, at its widest and at the dense pitch, since
+# a bump feeds only the straps under its pad. At the 12 um pitch the VSS
+# drop at the north-west macros, far from any VSS bump, was 2.13%.
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.0 -pitch $dense -offset 1.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

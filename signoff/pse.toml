@@ -99,4 +99,4 @@ reason = "loaded at the edge where ack rises and held until the next request, ta
 name    = "withdrawn_view"
 build   = "bash tests/faults/withdrawn_view.sh"
 command = "make check-withdrawn"
-says    = "fakeram_256x128"
+says    = "withdrawn: FAIL"
