@@ -241,6 +241,7 @@ $(VIEWS_DIR)/pse.def: $(FLOW_DIR)/pse.final.def
 # the routed block, and the project's own checks cover the rest. Every
 # check runs, and the target fails if any of them failed.
 SIGNOFF_JOBS  = 8
+SIGNOFF_FLAGS =
 SCAN_DIR      = build/scan
 SCAN_SIMULATE ?= tools/simulate.sh
 
@@ -251,7 +252,7 @@ SCAN_SIMULATE ?= tools/simulate.sh
 signoff: final power-sources
 	@mkdir -p build/signoff
 	@status=0; \
-	signoff run signoff/pse.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/pse.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
 	exit $$status
 
