@@ -245,7 +245,8 @@ SIGNOFF_FLAGS =
 SCAN_DIR      = build/scan
 SCAN_SIMULATE ?= tools/simulate.sh
 
-.PHONY: signoff signoff-checks check-final-layout check-clock check-scan check-scan-fault
+.PHONY: signoff signoff-checks check-final-layout check-clock check-scan check-scan-fault \
+        check-reset-states
 
 # The bump feed points follow the floorplan's M9 straps, so they are
 # written again first; a change shows in the checkout
@@ -256,7 +257,8 @@ signoff: final power-sources
 	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
 	exit $$status
 
-signoff-checks: check-final-layout check-clock check-scan check-scan-fault check-withdrawn
+signoff-checks: check-final-layout check-clock check-scan check-scan-fault check-withdrawn \
+                check-reset-states
 
 # Utilization, keep-out, pins, macros, chains, SLVT share and layers
 check-final-layout: $(FLOW_DIR)/pse.final.def
@@ -277,6 +279,10 @@ check-scan: $(FLOW_DIR)/pse.final.v
 	tests/scan/run.sh $< $(FLOW_REPORTS)/scan_chains.txt $(SCAN_DIR)/final $(SCAN_SIMULATE) \
 		> $(SCAN_DIR)/final.log 2>&1 || { grep -v '^warning' $(SCAN_DIR)/final.log | tail -25; exit 1; }
 	@grep -E '^(PASS|FAIL|ERROR)|passed, ' $(SCAN_DIR)/final.log
+
+# No control output unknown after a reset of either domain, in four states
+check-reset-states:
+	bash tb/run.sh four-state resets
 
 # The same test must fail on a chain that is one flop short
 check-scan-fault: $(FLOW_DIR)/pse.final.v

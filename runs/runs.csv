@@ -9,3 +9,7 @@ place-002,0df0fa0,repair,-219.5,-56754.0,9.3,,,69281,22392.3,"setup repair after
 place-003,ac7a4a7,global_place,27.9,0.0,0.2,0.0986,,59762,21280.6,"LANES 3; cost product from a local rate copy; counters split; setup met at placement"
 place-003,ac7a4a7,detail_place,28.6,0.0,0.1,,,59774,21281.4,"LANES 3; cost product from a local rate copy; counters split; setup met at placement"
 place-003,ac7a4a7,repair,58.6,0.0,1.2,,,59695,21347.7,"LANES 3; cost product from a local rate copy; counters split; setup met at placement"
+route-001,58ecbd0,clock_tree,46.8,0.0,-59.0,,,60354,21480.6,"first routed block; hold margin 25 ps; M9 at 12 um pitch"
+route-001,58ecbd0,clock_repair,0.1,0.0,17.5,,,72406,22507.6,"first routed block; hold margin 25 ps; M9 at 12 um pitch"
+route-001,58ecbd0,global_route,27.7,0.0,25.0,115,,76401,22801.4,"first routed block; hold margin 25 ps; M9 at 12 um pitch"
+route-001,58ecbd0,detail_route,,,,,0,76401,22801.4,"first routed block; hold margin 25 ps; M9 at 12 um pitch"
