@@ -193,13 +193,6 @@ module pse_tb;
   int              loads_after_reset;
   int              first_load_rise_edges;
 
-  // The banks' port-owner check has no reset term, so it fails on X on
-  // every edge before the power-on reset reaches the request flops. It is
-  // held off for those edges only and is on from the first judged edge.
-  initial
-    $assertoff(0, dut.u_bank_0, dut.u_bank_1, dut.u_bank_2, dut.u_bank_3, dut.u_bank_4,
-               dut.u_bank_5, dut.u_bank_6, dut.u_bank_7, dut.u_bank_8);
-
   // Drivers are flushed at once; the test offers new traffic from the
   // third edge on, after the model has been reset.
   function automatic void assert_core_reset();
@@ -354,11 +347,8 @@ module pse_tb;
       core_rise_edges++;
 
     // Outputs are judged once the first reset has acted
-    if (!rst_n && core_fall_edges >= 3 && !core_judged) begin
+    if (!rst_n && core_fall_edges >= 3)
       core_judged = 1'b1;
-      $asserton(0, dut.u_bank_0, dut.u_bank_1, dut.u_bank_2, dut.u_bank_3, dut.u_bank_4,
-                dut.u_bank_5, dut.u_bank_6, dut.u_bank_7, dut.u_bank_8);
-    end
     if (core_judged && $isunknown({cand_ready, dec_valid, ctxld_ready, ctxst_valid}))
       fail($sformatf("unknown control output: cand_ready %b dec_valid %b ctxld_ready %b ctxst_valid %b",
                      cand_ready, dec_valid, ctxld_ready, ctxst_valid));
