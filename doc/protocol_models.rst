@@ -265,7 +265,12 @@ specification, and the testbench checks them through the cases above.
 10. Rule P1: the write of a symbol whose read was delayed takes the trial bank
     port ahead of a read, and that read waits one cycle and counts as delayed.
     With it, a hit is written by E6 and a miss by E9 unless contended,
-    including hits behind a second lookup cycle (C5 shows the need).
+    including hits behind a second lookup cycle (C5 shows the need). The
+    RTL meets the same bounds another way: a delayed read holds the next
+    record in the lane's input FIFO, ahead of the input register, so no
+    write of the lane ever waits behind a read of its own (specification,
+    section 3.2). The model keeps P1 and does not model that hold, so the
+    bench runs C4 and C5 check the RTL on those cases.
 11. The latency bounds exclude a symbol whose read, or the read of a symbol
     ahead of it, was held off by another lane or the merge engine.
 12. Stage A takes the forward register before the write-hold register and the
