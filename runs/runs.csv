@@ -13,3 +13,5 @@ route-001,58ecbd0,clock_tree,46.8,0.0,-59.0,,,60354,21480.6,"first routed block;
 route-001,58ecbd0,clock_repair,0.1,0.0,17.5,,,72406,22507.6,"first routed block; hold margin 25 ps; M9 at 12 um pitch"
 route-001,58ecbd0,global_route,27.7,0.0,25.0,115,,76401,22801.4,"first routed block; hold margin 25 ps; M9 at 12 um pitch"
 route-001,58ecbd0,detail_route,,,,,0,76401,22801.4,"first routed block; hold margin 25 ps; M9 at 12 um pitch"
+route-002,893d8c9,global_route,27.7,0.0,25.0,115,,76401,22801.4,"clean checkout; M9 at 6 um pitch"
+route-002,893d8c9,signoff,45.4,0.0,15.8,,0,73919,22729.0,"clean checkout; M9 at 6 um pitch; 28 checks pass, design fails on the bench naming the banks; IR 1.49%"
