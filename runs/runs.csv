@@ -15,3 +15,4 @@ route-001,58ecbd0,global_route,27.7,0.0,25.0,115,,76401,22801.4,"first routed bl
 route-001,58ecbd0,detail_route,,,,,0,76401,22801.4,"first routed block; hold margin 25 ps; M9 at 12 um pitch"
 route-002,893d8c9,global_route,27.7,0.0,25.0,115,,76401,22801.4,"clean checkout; M9 at 6 um pitch"
 route-002,893d8c9,signoff,45.4,0.0,15.8,,0,73919,22729.0,"clean checkout; M9 at 6 um pitch; 28 checks pass, design fails on the bench naming the banks; IR 1.49%"
+route-003,1e1c80a,signoff,45.4,0.0,15.8,,0,73919,22729.0,"clean checkout; SIGNOFF PASS, 29 checks; IR 1.49%; views built"
