@@ -24,13 +24,14 @@ SYNTH_COMMAND = $(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(SYNTH_SDC) 
 
 # The reference is the RTL without its scan outputs, which the scan
 # stitching takes over
-EQCHECK_REFERENCE = $(GATESYN) ref --top pse --threads $(THREADS) \
+EQUIV_REFERENCE   = $(GATESYN) ref --top pse --threads $(THREADS) \
                     $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-                    --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v \
+                    --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v \
                     -f $(SYNTH_DIR)/sources.f
 
-EQCHECK_WALL_S = 3600
-EQCHECK_JOB    = python3 tools/eqcheck_job.py $(EQCHECK_DIR) $(EQCHECK_NETLIST) \
-                 $(SYNTH_DIR)/stages $(EQCHECK_WALL_S) $(THREADS) $(SLOW_LIBS)
-EQCHECK_RUN    = { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+EQUIV_TOOL_FILES = tools/eqcheck.yaml.in tools/eqcheck_job.py
+EQUIV_WALL_S   = 3600
+EQUIV_JOB      = python3 tools/eqcheck_job.py $(EQUIV_DIR) $(EQUIV_NETLIST) \
+                 $(SYNTH_DIR)/stages $(EQUIV_WALL_S) $(THREADS) $(SLOW_LIBS)
+EQUIV_RUN      = { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
                    grep -h "Verdict" run.log; exit $$status; }
