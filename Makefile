@@ -5,8 +5,8 @@
 SHELL   = /bin/bash
 THREADS = 6
 
-.PHONY: all kit synth eqcheck check-withdrawn model bench place floorplan
-all: synth eqcheck
+.PHONY: all kit synth equivalence check-withdrawn model bench place floorplan
+all: synth equivalence
 
 # ======================================================================
 # Kit
@@ -92,20 +92,20 @@ synth: kit
 # The last netlist of the layout flow through global placement, unless it
 # is older than the synthesized one, which is then proved instead
 PLACE_NETLIST  ?= build/flow/pse.placed.v
-EQCHECK_DIR     = build/eqcheck
-EQCHECK_NETLIST = $(shell if [ $(PLACE_NETLIST) -nt $(SYNTH_NETLIST) ]; then echo $(PLACE_NETLIST); \
+EQUIV_DIR       = build/equivalence
+EQUIV_NETLIST   = $(shell if [ $(PLACE_NETLIST) -nt $(SYNTH_NETLIST) ]; then echo $(PLACE_NETLIST); \
                           else echo $(SYNTH_NETLIST); fi)
 
-eqcheck: synth
-	@mkdir -p $(EQCHECK_DIR)/in
-	@echo "eqcheck: $(EQCHECK_NETLIST) against the RTL"
-	@scripts/stamped.sh $(EQCHECK_DIR)/report.json.sha256 $(EQCHECK_DIR)/report.json \
-	    "$(EQCHECK_NETLIST) $(SYNTH_DIR)/stages $(DESIGN_JSON) \
+equivalence: synth
+	@mkdir -p $(EQUIV_DIR)/in
+	@echo "equivalence: $(EQUIV_NETLIST) against the RTL"
+	@scripts/stamped.sh $(EQUIV_DIR)/report.json.sha256 $(EQUIV_DIR)/report.json \
+	    "$(EQUIV_NETLIST) $(SYNTH_DIR)/stages $(DESIGN_JSON) \
 	     $$(sed 's/^+incdir+//; /^+/d' $(SYNTH_DIR)/sources.f) \
-	     tools/eqcheck.yaml.in tools/eqcheck_job.py build/kit/asap7.sha256" \
-	    bash -c 'rm -f $(EQCHECK_DIR)/report.json; \
-	             $(EQCHECK_REFERENCE) > $(EQCHECK_DIR)/reference.log 2>&1 || { tail -20 $(EQCHECK_DIR)/reference.log; exit 1; }; \
-	             $(EQCHECK_JOB) && cd "$$(realpath $(EQCHECK_DIR))" && $(EQCHECK_RUN)'
+	     $(EQUIV_TOOL_FILES) build/kit/asap7.sha256" \
+	    bash -c 'rm -f $(EQUIV_DIR)/report.json; \
+	             $(EQUIV_REFERENCE) > $(EQUIV_DIR)/reference.log 2>&1 || { tail -20 $(EQUIV_DIR)/reference.log; exit 1; }; \
+	             $(EQUIV_JOB) && cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV_RUN)'
 	@scripts/check_withdrawn.sh
 
 # ======================================================================
@@ -131,7 +131,7 @@ SIGNOFF_OUT = build/signoff
 
 # Function checks on the sources, the flow through placement, its netlist
 # proved against the RTL, the early constraint run and the layout targets
-ci: ci-function place eqcheck ci-early check-layout
+ci: ci-function place equivalence ci-early check-layout
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function

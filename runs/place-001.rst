@@ -23,7 +23,7 @@ uncertainty and parasitics estimated from the placement. The whole run took
 =========
 
 The figures of both placement stages are listed below, against the target of
-this milestone.
+the first placement.
 
 ======================  ==============  ==============  ================
 Figure                  Global          Detailed        Target

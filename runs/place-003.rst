@@ -12,7 +12,7 @@ Run place-003: three lanes, setup met at placement
 
 The RTL of commit ``ac7a4a7`` (``LANES`` = 3) was synthesized by ``make
 synth`` and placed by ``make place`` on 8 threads, then proved equal to the
-RTL by ``make eqcheck`` and held to the floorplan targets by ``make
+RTL by ``make equivalence`` and held to the floorplan targets by ``make
 check-layout``. The early sign-off run on the placed DEF passed.
 
 2 Changes since place-002

@@ -14,7 +14,7 @@ The complete RTL at ``LANES`` = 4 (the units of commit ``ddce913``, read
 in the order of ``design.json``) was synthesized by ``make synth`` at the SS corner, with
 LVT flops and clock gates, SLVT allowed for logic, and the 1,111 ps clock of
 ``constraints/func.sdc``. The netlist is ``build/synth/pse.synth.v``, and
-``make eqcheck`` then proved it equal to the RTL. The withdrawn-view check
+``make equivalence`` then proved it equal to the RTL. The withdrawn-view check
 passed at every stage.
 
 2 Cells by unit
@@ -150,7 +150,7 @@ The equivalence job was run twice on a damaged copy of the placed
 netlist. With every AND2 gate changed to an OR2 it found a difference at
 ``apb_pready`` in 3 minutes and exited with 1. With a single AND2 changed it
 ended after 16 minutes without an answer (exit 2), because no reset is
-named in the job. ``make eqcheck`` fails on both, since only exit 0 passes.
+named in the job. ``make equivalence`` fails on both, since only exit 0 passes.
 
 7 Not checked
 =============
