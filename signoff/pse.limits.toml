@@ -111,3 +111,9 @@ max = 9
 [[goal]]
 figure = "bench_dependent_gap_cycles"
 max = 2
+
+# Outline, fixed at RTL freeze: die 216.108 x 180.090 um (1.2:1, 53% start)
+[[goal]]
+figure = "die_area_um2"
+min = 38900
+max = 38940
