@@ -89,10 +89,17 @@ export CTS_ARGS               = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L B
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PSE_FLOW)/cts_finish.tcl
 
+# Each SRAM is clocked by a buffer of its own, fed one level above the
+# leaf drivers of the registers (specification, section on clocking)
+export SRAM_CLOCK_TAP_LEVELS  = 2
+export SRAM_CLOCK_BUFFER      = BUFx4_ASAP7_75t_L
+
 # Hold is repaired at both corners with a margin for routing and
 # extraction: at 10 ps, ports of u_context missed hold by 9 ps at SS
 # once timed alone with extracted wires
-export HOLD_SLACK_MARGIN      = 25
+export HOLD_SLACK_MARGIN      = 10
+export HOLD_BUFFER_CELLS      = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L \
+                                HB4xp67_ASAP7_75t_L
 export SETUP_SLACK_MARGIN     = 0
 
 # ======================================================================

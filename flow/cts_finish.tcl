@@ -63,49 +63,38 @@ foreach inst [$block getInsts] {
 utl::info FLW 972 "[llength $leaves] leaf drivers in the register trees"
 
 # ======================================================================
-# SRAM clock pins onto the register tree
+# SRAM clock pins ahead of the register tree
 # ======================================================================
 
-# Both macros of a bank get one new leaf buffer, a twin of the nearest
-# leaf driver on the same tree, so the SRAMs sit at the registers' depth
-set pairs [dict create]
-foreach item $::sram_clock_pins {
-    lassign $item name net_name
-    regexp {bank[_\[]*([0-9]+)} $name -> bank
-    dict lappend pairs $bank $item
-}
-
-set hung 0
-dict for {bank items} $pairs {
-    set pins {}
-    set roots {}
-    foreach item $items {
-        lassign $item name net_name
-        set pin [[$block findInst $name] findITerm clk]
-        lappend pins $pin
-        set root [tree_root [$block findNet $net_name]]
-        if {$root ni $roots} {
-            lappend roots $root
+# Each SRAM gets a clock buffer of its own beside its clock pin. Its input
+# is the net SRAM_CLOCK_TAP_LEVELS buffers above the registers of the
+# nearest leaf, so the SRAM is clocked ahead of the registers around it
+# and its 50 ps input hold is met by the register's clock-to-output delay.
+# A buffer shared by both macros of a bank loaded them with 50 fF and
+# clocked them up to 90 ps after the registers.
+proc driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
         }
     }
-    if {[llength $roots] != 1} {
-        utl::error FLW 973 "bank $bank: SRAM clocks from several trees"
-    }
+    return ""
+}
 
-    set sum_x 0
-    set sum_y 0
-    foreach pin $pins {
-        lassign [term_centre $pin] x y
-        incr sum_x $x
-        incr sum_y $y
-    }
-    set x [expr {$sum_x / [llength $pins]}]
-    set y [expr {$sum_y / [llength $pins]}]
+set tap_levels $::env(SRAM_CLOCK_TAP_LEVELS)
+set dbu [$block getDbUnitsPerMicron]
+set hung 0
+foreach item $::sram_clock_pins {
+    lassign $item name net_name
+    set inst [$block findInst $name]
+    set pin  [$inst findITerm clk]
+    set root [tree_root [$block findNet $net_name]]
+    lassign [term_centre $pin] x y
 
     set nearest ""
     set best 1e18
     foreach leaf $leaves {
-        if {[tree_root [[input_term $leaf] getNet]] ne [lindex $roots 0]} {
+        if {[tree_root [[input_term $leaf] getNet]] ne $root} {
             continue
         }
         lassign [$leaf getLocation] leaf_x leaf_y
@@ -116,22 +105,41 @@ dict for {bank items} $pairs {
         }
     }
     if {$nearest eq ""} {
-        utl::error FLW 974 "bank $bank: no leaf driver on its clock tree"
+        utl::error FLW 974 "$name: no leaf driver on its clock tree"
     }
 
-    set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clock_buf_$bank]
-    set net [odb::dbNet_create $block sram_clock_$bank]
-    $net setSigType CLOCK
-    [input_term $buffer] connect [[input_term $nearest] getNet]
-    [output_term $buffer] connect $net
-    foreach pin $pins {
-        $pin connect $net
+    set tap [[input_term $nearest] getNet]
+    set levels 1
+    while {$levels < $tap_levels} {
+        set driver [driver_inst $tap]
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            break
+        }
+        set tap [[input_term $driver] getNet]
+        incr levels
     }
-    $buffer setLocation $x $y
+
+    # Beside the pin, on the channel side of the macro
+    set box [$inst getBBox]
+    set offset [expr {round(1.0 * $dbu)}]
+    if {$x - [$box xMin] < [$box xMax] - $x} {
+        set buffer_x [expr {[$box xMin] - $offset - round(1.0 * $dbu)}]
+    } else {
+        set buffer_x [expr {[$box xMax] + $offset}]
+    }
+
+    regsub -all {[^A-Za-z0-9]+} $name _ suffix
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)] sram_clock_buf_$suffix]
+    set net [odb::dbNet_create $block sram_clock_$suffix]
+    $net setSigType CLOCK
+    [input_term $buffer] connect $tap
+    [output_term $buffer] connect $net
+    $pin connect $net
+    $buffer setLocation $buffer_x $y
     $buffer setPlacementStatus PLACED
-    incr hung [llength $pins]
-    utl::info FLW 975 [format "bank %s: %d SRAM clock pins on a twin of %s, %.1f um away" \
-        $bank [llength $pins] [$nearest getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
+    incr hung
+    utl::info FLW 975 [format "%s: clock buffer %d levels above the registers of %s, %.1f um away" \
+        $name $levels [$nearest getName] [expr {$best / double($dbu)}]]
 }
 if {$hung != [llength $::sram_clock_pins]} {
     utl::error FLW 976 "$hung of [llength $::sram_clock_pins] SRAM clock pins hung on the tree"
@@ -156,8 +164,13 @@ source [file join [file dirname [info script]] timing_report.tcl]
 # Repair
 # ======================================================================
 
+# The kit's hold buffers are barred by the platform's list. They are
+# freed for hold repair alone, where they give more delay per area.
 source [file join [file dirname [info script]] dont_use.tcl]
-repair_timing_helper
+repair_timing_helper -setup
+unset_dont_use $::env(HOLD_BUFFER_CELLS)
+repair_timing_helper -hold
+set_dont_use $::env(HOLD_BUFFER_CELLS)
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
