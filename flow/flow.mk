@@ -14,6 +14,10 @@ FLOW_SDC     ?= $(FLOW_DIR)/flow.sdc
 FLOW_CORES   ?= 8
 OPENROAD     ?= openroad
 
+# The routed database that the final DEF and every hand-off view are
+# written from. A post-route ECO stage points it at its own result.
+FINAL_ODB    ?= $(FLOW_RESULTS)/6_final.odb
+
 # The platform marks these unusable, but its list is overwritten by any
 # list from the design, so the flow's own goes on the command line. Flops
 # and latches stay LVT.
@@ -102,7 +106,7 @@ final-views: $(FLOW_DIR)/pse.final.def $(FLOW_DIR)/pse.final.v $(FLOW_DIR)/pse.f
 
 # Written from the final database, because the flow's own DEF has lost
 # the routing obstructions of the keep-out that the layout check reads
-$(FLOW_DIR)/pse.final.def: $(FLOW_RESULTS)/6_final.odb
+$(FLOW_DIR)/pse.final.def: $(FINAL_ODB)
 	FLOW_ODB=$< FLOW_DEF=$@ FLOW_VERILOG=$(FLOW_DIR)/pse.final_taps.v \
 		$(PNR_EXE) -exit -no_init flow/write_def.tcl > $(FLOW_LOGS)/write_def_final.log 2>&1
 
@@ -194,32 +198,52 @@ view_libs = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_$(call view_tag,$(1))
                               $(LIB_DIR)/asap7sc7p5t_*_SLVT_$(call view_tag,$(1))_*.lib*)) \
             $(LIB_DIR)/fakeram_256x64.lib
 view_run  = VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SDC=$(VIEWS_DIR)/nodrive.$(2).sdc \
-            VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_DIR=$(VIEWS_DIR) \
+            VIEW_ODB=$(FINAL_ODB) VIEW_DIR=$(VIEWS_DIR) \
             VIEW_LIBS="$(call view_libs,$(1))" VIEW_RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
             $(PNR_EXE) -exit -no_init -threads $(FLOW_CORES) flow/views.tcl \
             > $(VIEWS_DIR)/views_$(2)_$(1).log 2>&1 || { tail -5 $(VIEWS_DIR)/views_$(2)_$(1).log; exit 1; }
 
-VIEW_FILES = $(VIEWS_DIR)/pse.gds $(VIEWS_DIR)/pse.v $(VIEWS_DIR)/pse.def $(VIEWS_DIR)/pse.lef \
-             $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/pse.$(corner).lib) \
-             $(VIEWS_DIR)/pse.shift.slow.sdc
+# The small views carry a header that names their database and scripts,
+# and are committed under views/
+VIEW_HEADER     = python3 scripts/view_header.py --database $(FINAL_ODB)
+COMMITTED_VIEWS = pse.lef $(foreach corner,$(VIEW_CORNERS),pse.$(corner).lib) pse.func.sdc pse.shift.sdc
 
-.PHONY: views
+VIEW_FILES = $(VIEWS_DIR)/pse.gds $(VIEWS_DIR)/pse.v $(VIEWS_DIR)/pse.def \
+             $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS))
+
+.PHONY: views views-commit
 views: final
 	$(MAKE) --no-print-directory $(VIEW_FILES)
 	@ls -l $(VIEW_FILES) $(VIEWS_DIR)/*.spef
+
+# Copies the views just built over the committed ones, for a commit of
+# their own
+views-commit: views
+	mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+	@git status --short views/
 
 # The constraints without the driving cell of the ports
 $(VIEWS_DIR)/nodrive.%.sdc: constraints/%.sdc
 	mkdir -p $(VIEWS_DIR)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS_DIR)/pse.%.lib: $(FLOW_RESULTS)/6_final.odb $(VIEWS_DIR)/nodrive.func.sdc flow/views.tcl
+# The slow session also writes the LEF and the functional constraints
+$(VIEWS_DIR)/pse.%.lib: $(FINAL_ODB) $(VIEWS_DIR)/nodrive.func.sdc flow/views.tcl scripts/view_header.py
 	$(if $(filter slow,$*),VIEW_LEF=$(VIEWS_DIR)/pse.lef) $(call view_run,$*,func)
+	$(VIEW_HEADER) $@
+	$(if $(filter slow,$*),$(VIEW_HEADER) $(VIEWS_DIR)/pse.lef)
 
 $(VIEWS_DIR)/pse.lef: $(VIEWS_DIR)/pse.slow.lib
 
-$(VIEWS_DIR)/pse.shift.slow.sdc: $(FLOW_RESULTS)/6_final.odb $(VIEWS_DIR)/nodrive.shift.sdc flow/views.tcl
+$(VIEWS_DIR)/pse.func.sdc: $(VIEWS_DIR)/pse.slow.lib scripts/view_header.py
+	$(VIEW_HEADER) --source $(VIEWS_DIR)/pse.func.slow.sdc $@
+
+$(VIEWS_DIR)/pse.shift.slow.sdc: $(FINAL_ODB) $(VIEWS_DIR)/nodrive.shift.sdc flow/views.tcl
 	$(call view_run,slow,shift)
+
+$(VIEWS_DIR)/pse.shift.sdc: $(VIEWS_DIR)/pse.shift.slow.sdc scripts/view_header.py
+	$(VIEW_HEADER) --source $< $@
 
 $(VIEWS_DIR)/pse.gds: $(FLOW_DIR)/pse.final.gds
 	mkdir -p $(VIEWS_DIR)
@@ -249,11 +273,12 @@ SCAN_SIMULATE ?= tools/simulate.sh
         check-reset-states
 
 # The bump feed points follow the floorplan's M9 straps, so they are
-# written again first; a change shows in the checkout
-signoff: final power-sources
-	@mkdir -p build/signoff
+# written again first; a change shows in the checkout. The views are
+# built first because the run compares them with the committed ones.
+signoff: views power-sources
+	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	signoff run signoff/pse.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/pse.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pse $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
 	exit $$status
 
