@@ -92,6 +92,27 @@ to     = ["u_apb.apb_prdata"]
 reason = "loaded at the edge where ack rises and held until the next request, taken by pclk two edges after the synchronized ack is high"
 
 # ======================================================================
+# Committed views
+# ======================================================================
+
+# Written by make views from the final database, copied by make views-commit
+[[rebuilt]]
+committed = "views/pse.lef"
+built     = "build/views/pse.lef"
+
+[[rebuilt]]
+committed = "views/pse.*.lib"
+built     = "build/views/pse.*.lib"
+
+[[rebuilt]]
+committed = "views/pse.func.sdc"
+built     = "build/views/pse.func.sdc"
+
+[[rebuilt]]
+committed = "views/pse.shift.sdc"
+built     = "build/views/pse.shift.sdc"
+
+# ======================================================================
 # Project faults
 # ======================================================================
 
