@@ -138,3 +138,20 @@ ci-function:
 
 ci-early: place
 	$(SIGNOFF) --early build/flow/pse.placed.def --out $(SIGNOFF_OUT)/early
+
+# ======================================================================
+# Release
+# ======================================================================
+
+include flow/handoff.mk
+
+# The whole sign-off with the release bars and its figures recorded, then
+# the hand-off folder of the same build, written even after a failed run
+# because its manifest carries the verdict
+.PHONY: release
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record" || status=1; \
+	$(MAKE) --no-print-directory check-handoff-fault handoff || exit 1; \
+	cp $(HANDOFF_DIR)/manifest.txt runs/release.manifest.txt; \
+	exit $$status
