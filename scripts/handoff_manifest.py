@@ -126,8 +126,11 @@ def main():
 
     # Checkout and run
     commit = git("rev-parse", "HEAD").strip()
-    changed = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
-    tree = "clean" if not changed else f"not clean, {len(changed)} paths changed"
+    changed = [line[3:] for line in git("status", "--porcelain").splitlines() if line.strip()]
+    tree = "clean"
+    if changed:
+        shown = ", ".join(changed[:8]) + (f" and {len(changed) - 8} more" if len(changed) > 8 else "")
+        tree = f"not clean: {shown}"
     written = datetime.datetime.fromtimestamp(report.stat().st_mtime, datetime.timezone.utc)
 
     header = [
