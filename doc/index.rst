@@ -17,6 +17,7 @@ Document                   Contents
 ``interface.rst``          Ports, formats and registers
 ``design_review.rst``      Review of the plan, its fixes and their tests
 ``integration.rst``        Notes for chip integration
+``release.rst``            Release contents, build and known limits
 =========================  ====================================================
 
 Run records and their table are kept in runs/.

@@ -36,16 +36,20 @@ Extracted netlist      The routed gate-level netlist, with the scan chains
 SPEF                   Parasitics extracted from the routed block, one file for
                        each extraction corner
 SDC                    One file for each mode (``func``, ``shift``)
-LEF                    The abstract of the block, with its outline, pins, the
-                       keep-out and the obstructions of every layer
-Liberty                A timing model of the block for each signed-off corner
-                       (SS for setup, SS and FF for hold)
+LEF                    The abstract of the block, with its outline, pins and
+                       the obstructions of every layer, which leave the keep-out
+                       free
+Liberty                A timing model of the block at SS, FF and TT, each
+                       written in a timing session of its own corner
 Kit setup script       ``scripts/kit_setup.sh``, which builds the run-time copy
                        of the kit without the withdrawn 256x128 views
-Timing reports         Setup and hold in every mode at the slow and fast corners,
-                       with extracted parasitics and 5% OCV
+Timing reports         Setup and hold in every mode at SS, FF and TT, with
+                       extracted parasitics and 5% OCV
 IR report              Static drop on each supply rail at the workload's power
 =====================  ========================================================
+
+The files of a release, their build and the manifest with their checksums are
+described in doc/release.rst.
 
 The kit holds the ``fakeram_256x64`` macro as an abstract and a typical-only
 Liberty view. The macro cells in the GDS are therefore empty, and the chip
