@@ -343,13 +343,16 @@ one lambda.
 The monitors count single-row symbols only. The latency of a symbol is the
 number of ``clk`` cycles from the edge at which its record is loaded into its
 lane's input register to the edge at which its row is written into its trial
-bank. A hit is a symbol whose row is valid in the branch's own trial bank at
-lookup, and every other symbol is a miss. The dependent gap is the number of
-cycles between the lookups of two consecutive symbols of one lane on the same
-row. ``HIT_LATENCY_MAX`` must not exceed 6, ``MISS_LATENCY_MAX`` 9 without
-contention, and ``DEPENDENT_GAP_MIN`` is 2 when such symbols arrive back to
-back. Each lane counts a latency in 4 bits, so a latency above 15 cycles,
-which only a wait behind a merge copy can give, reads as 15.
+bank. It is 5 cycles, plus every cycle that the symbol's bank read waits for
+the port, plus one cycle when the lane's next read of the trial bank falls in
+the cycle of the symbol's write, which then waits. A hit is a symbol whose row
+is valid in the branch's own trial bank at lookup, and every other symbol is a
+miss. The dependent gap is the number of cycles between the lookups of two
+consecutive symbols of one lane on the same row. ``HIT_LATENCY_MAX`` must not
+exceed 6, ``MISS_LATENCY_MAX`` 9 without contention, and ``DEPENDENT_GAP_MIN``
+is 2 when such symbols arrive back to back. Each lane counts a latency in 4
+bits, so a latency above 15 cycles reads as 15. Only a read held behind a
+merge copy (section 9.5) waits that long.
 
 9.5 Meeting requests
 --------------------
@@ -361,8 +364,8 @@ Case                                       Outcome
 =========================================  ===================================
 Two lanes read one bank, same row          One read serves both
 Two lanes read one bank, different rows    Order free, each gets its own row
-Merge copy against a lane read of a bank   Order free, the read returns the
-                                           newest version
+Merge copy against a lane read of a bank   The copy goes first, and the read
+                                           returns the newest version
 Context load against a symbol              Cannot meet (phases)
 Decide against in-flight writes            The decide waits for them
 Two slots of one beat for one lane         Slot 0 first
@@ -371,6 +374,33 @@ Two loads of one row                       The later one wins
 ``ERROR_CLEAR`` and a new error together   The new error stays set
 ``COUNTER_CLEAR`` and an event together    The clear wins, the event is lost
 =========================================  ===================================
+
+A merge copy moves every valid row of a committed winner's bank into its
+target, which is the bank of the winner's parent or B0, one row per cycle.
+A lane read of the target waits in every cycle in which the copy writes the
+target, so a read that arrives during an unbroken copy is served in the cycle
+after the last write. It waits one cycle for every row still to be written
+and counts that wait in its latency. The row it returns is the target's own,
+because a row that the winner holds is read from the winner's bank. A lane
+read of the winner's bank goes ahead of the copy's read of it, and the copy
+then takes one cycle longer.
+
+The fold of a winner below level 0 starts when an opening leaves fewer than
+``LANES`` of the 8 pool banks free. The cycles below place the reads of a
+lane and the writes of such a copy. They are counted from the edge at which
+the candidate port takes a beat of one record while the dispatch has no other
+work.
+
+==============================================  ==============================
+Event                                           Cycle
+==============================================  ==============================
+Bank read of the record's symbol                3, or 2 after the lane's
+                                                previous read was served if
+                                                that is later
+First write of the copy, when the record opens  6
+the branch that starts the fold
+Write of the symbol's row                       3 after its read is served
+==============================================  ==============================
 
 10 Throughput
 =============

@@ -23,6 +23,7 @@ package pse_model_pkg;
   localparam longint unsigned DISTORT_MAX  = 64'h0000_0000_FFFF_FFFF;
   localparam longint unsigned RATE_MAX     = 64'h0000_0000_0FFF_FFFF;
   localparam int              UNDECIDED_MAX = 8;
+  localparam int              POOL_BANKS    = 8;
 
   typedef bit [127:0] record_t;
   typedef bit [127:0] row_t;
@@ -209,6 +210,101 @@ package pse_model_pkg;
   endclass
 
   // ===================================================================
+  // Latency monitors
+  // ===================================================================
+
+  // Cycles of one lane, counted from the edge at which the candidate port
+  // takes a one-record beat while the dispatch is otherwise idle
+  localparam int READ_DELAY      = 3;
+  localparam int READ_SPACING    = 2;
+  localparam int COPY_START      = 6;
+  localparam int WRITE_AFTER     = 3;
+  localparam int LATENCY_BASE    = 5;
+  localparam int LATENCY_CEILING = 15;
+
+  function automatic int symbol_latency(int waited, bit write_held);
+    int latency = LATENCY_BASE + waited + int'(write_held);
+    return (latency > LATENCY_CEILING) ? LATENCY_CEILING : latency;
+  endfunction
+
+  // Single-row symbols of one branch in its lane, and a fold whose copy
+  // writes the target bank one row per cycle. A read of the target during
+  // the copy is served in the cycle after its last write.
+  class pse_lane_timing;
+    int     level;
+    int     tag;
+    longint copy_first;
+    longint copy_last;
+    longint request[$];
+    longint grant[$];
+    bit     hit[$];
+    int     row[$];
+
+    function new(int level, int tag);
+      this.level      = level;
+      this.tag        = tag;
+      this.copy_first = -1;
+      this.copy_last  = -2;
+    endfunction
+
+    function bit follows(int level, int tag);
+      return level == this.level && tag == this.tag;
+    endfunction
+
+    function void fold(longint taken, int rows);
+      copy_first = taken + COPY_START;
+      copy_last  = copy_first + rows - 1;
+    endfunction
+
+    function void symbol(longint taken, bit hit, bit target, int row);
+      longint read_at = taken + READ_DELAY;
+      longint served;
+      if (grant.size() > 0 && read_at < grant[$] + READ_SPACING)
+        read_at = grant[$] + READ_SPACING;
+      served = read_at;
+      if (target && read_at >= copy_first && read_at <= copy_last)
+        served = copy_last + 1;
+      request.push_back(read_at);
+      grant.push_back(served);
+      this.hit.push_back(hit);
+      this.row.push_back(row);
+    endfunction
+
+    // A write waits one cycle when the lane's next read of its own bank
+    // comes in the write's cycle
+    function int latency(int index);
+      bit held = index + 1 < request.size() && hit[index + 1] &&
+                 request[index + 1] == grant[index] + WRITE_AFTER;
+      return symbol_latency(int'(grant[index] - request[index]), held);
+    endfunction
+
+    function int hit_max();
+      int value = 0;
+      foreach (request[i])
+        if (hit[i] && latency(i) > value)
+          value = latency(i);
+      return value;
+    endfunction
+
+    function int miss_max();
+      int value = 0;
+      foreach (request[i])
+        if (!hit[i] && latency(i) > value)
+          value = latency(i);
+      return value;
+    endfunction
+
+    // Lookups of one row in a row, one cycle ahead of their reads
+    function longint gap_min();
+      longint value = 64'hFFFF_FFFF;
+      for (int i = 1; i < request.size(); i++)
+        if (row[i] == row[i - 1] && request[i] - request[i - 1] < value)
+          value = request[i] - request[i - 1];
+      return value;
+    endfunction
+  endclass
+
+  // ===================================================================
   // Engine
   // ===================================================================
 
@@ -251,6 +347,14 @@ package pse_model_pkg;
     // Bench faults found by the model (unpredictable cases)
     string           faults[$];
 
+    // Monitor timing of one followed branch, and the last winner below
+    // level 0 with its rows, whose fold the timing needs
+    pse_lane_timing  timing;
+    longint          now;
+    pse_branch       folding;
+    bit              folding_rows[int];
+    bit              fold_started;
+
     // Statistics
     int              stat_records;
     int              stat_symbols;
@@ -289,6 +393,8 @@ package pse_model_pkg;
       live.delete();
       expect_decisions.delete();
       expect_rows.delete();
+      folding = null;
+      folding_rows.delete();
     endfunction
 
     // A reset outside LOAD can cut a background fold into B0 short, so
@@ -451,6 +557,7 @@ package pse_model_pkg;
         end
         branch = new(f.level, f.tag, parent, order++);
         live.push_back(branch);
+        fold_on_open();
       end
 
       if (!in_superblock) begin
@@ -463,6 +570,12 @@ package pse_model_pkg;
 
       // Symbol
       rate = 0;
+      if (timing != null && timing.follows(f.level, f.tag)) begin
+        if (f.nsymbols == 0 || f.nsymbols > 9)
+          faults.push_back("the timed branch has a record without a single-row symbol");
+        else
+          time_symbol(branch, f.row);
+      end
       if (f.nsymbols != 0) begin
         first  = read_row(branch, f.row);
         second = (f.nsymbols > 9) ? read_row(branch, f.row + 1) : '0;
@@ -494,6 +607,38 @@ package pse_model_pkg;
     endfunction
 
     // ---------------------------------------------------------------
+    // Monitor timing
+    // ---------------------------------------------------------------
+
+    // The pool holds 8 banks: one for every undecided branch and one for
+    // the committed winner. An opening that leaves fewer than LANES free
+    // starts the winner's fold, which copies every row of its bank.
+    function void fold_on_open();
+      if (timing == null || folding == null || fold_started)
+        return;
+      if (POOL_BANKS - live.size() - 1 < lanes) begin
+        timing.fold(now, folding_rows.size());
+        fold_started = 1;
+      end
+    endfunction
+
+    // A miss reads the fold's target when the newest version of the row
+    // is the parent's own write, and the folding winner's bank when the
+    // row is the winner's. A lane read of the winner's bank stalls the
+    // copy, which the timing does not follow.
+    function void time_symbol(pse_branch branch, int row);
+      bit hit = branch.rows.exists(row);
+      bit target = 0;
+      if (!hit && fold_started && branch.parent == folding.parent) begin
+        if (folding_rows.exists(row))
+          faults.push_back($sformatf("row %0d of a folding winner read during its copy", row));
+        else if (branch.parent.rows.exists(row))
+          target = 1;
+      end
+      timing.symbol(now, hit, target, row);
+    endfunction
+
+    // ---------------------------------------------------------------
     // Decide
     // ---------------------------------------------------------------
 
@@ -520,6 +665,16 @@ package pse_model_pkg;
           winner = candidates[i];
           best   = cost;
         end
+      end
+
+      // A winner below level 0 stays in its own bank until its fold
+      folding = null;
+      folding_rows.delete();
+      fold_started = 0;
+      if (winner.parent != null) begin
+        folding = winner;
+        foreach (winner.rows[row])
+          folding_rows[row] = 1;
       end
 
       // Fold the winner into its parent, or into B0 at level 0
