@@ -281,6 +281,7 @@ module pse_tb;
 
   function automatic void accept_beat();
     int earlier = model.expect_decisions.size();
+    model.now = cycle;
     model.beat(cand_keep, cand_data);
     for (int i = earlier; i < model.expect_decisions.size(); i++)
       decide_accept_cycles.push_back(cycle);
@@ -1011,6 +1012,12 @@ module pse_tb;
     beat_t   group[$];
     int      rows[$];
     int      row;
+    int      held_cases[11][3] = '{
+      '{0, 16, 0}, '{1, 16, 0}, '{2, 16, 0},
+      '{0, 2, 5},  '{1, 2, 5},  '{2, 2, 5},
+      '{0, 4, 7},  '{1, 4, 7},  '{2, 4, 7},
+      '{0, 3, 6},  '{0, 5, 0}
+    };
 
     start_tile();
     set_lambda(5);
@@ -1178,6 +1185,51 @@ module pse_tb;
         send_record(decides(rec(0, 2, 0, 0, 0, 0, 1 << 30), 0, 1));
       end
       check_monitors($sformatf("C5 hit behind a second-lookup miss %0d", variant), GAP_ANY, 1, 1);
+    end
+
+    // Case C6, reads held behind a fold. A level-1 winner of some rows
+    // waits in its bank until the fourth candidate of the next block opens
+    // and leaves the pool two free banks, which starts its fold into the
+    // SPLIT parent. The new candidate takes the lane whose sibling has
+    // ended, misses twice into B0, then misses on a row of the parent
+    // while the copy writes it, and reads that row again after a gap that
+    // can put the read on the held read's write.
+    foreach (held_cases[i]) begin
+      int    lane   = held_cases[i][0];
+      int    copied = held_cases[i][1];
+      int    gap    = held_cases[i][2];
+      string what   = $sformatf("C6 lane %0d, %0d rows, gap %0d", lane, copied, gap);
+      send_record(rec(0, 0, 50, 5, 1));
+      send_record(rec(0, 0, 51, 5, 2));
+      send_record(ends(rec(0, 0, 52, 5, 3), 1));
+      for (int k = 0; k < copied - 1; k++)
+        send_record(rec(1, 0, 60 + k, 5, k % 5));
+      send_record(decides(rec(1, 0, 59 + copied, 5, 1), 0));
+      for (int tag = 1; tag <= 3; tag++)
+        send_record(rec(1, tag, 80 + tag, 5, tag));
+      wait_drained("C6 siblings");
+      send_record(ends(rec(1, lane + 1, 0, 0)));
+      clear_counters();
+      model.timing = new(1, 4);
+      send_record(rec(1, 4, 90, 5, 1));
+      send_record(rec(1, 4, 91, 5, 2));
+      send_record(rec(1, 4, 50, 5, 3));
+      send_record(rec(1, 4, 50, 5, 4), gap);
+      wait_idle(what);
+      if (model.timing.copy_first < 0)
+        fail({what, ": the model starts no fold"});
+      reg_expect(REG_HIT, model.timing.hit_max(), {what, " HIT_LATENCY_MAX"});
+      reg_expect(REG_MISS, model.timing.miss_max(), {what, " MISS_LATENCY_MAX"});
+      reg_expect(REG_GAP, model.timing.gap_min(), {what, " DEPENDENT_GAP_MIN"});
+      note($sformatf("%s: hit %0d miss %0d gap %0d", what, model.timing.hit_max(), model.timing.miss_max(),
+                     model.timing.gap_min()));
+      model.timing = null;
+      for (int tag = 1; tag <= 3; tag++)
+        if (tag != lane + 1)
+          send_record(ends(rec(1, tag, 0, 0)));
+      send_record(decides(rec(1, 4, 0, 0), 64));
+      send_record(decides(rec(0, 1, 0, 0, 0, 0, 1 << 30), 0, 1));
+      wait_drained("C6 close");
     end
 
     close_tile();
