@@ -267,10 +267,14 @@ specification, and the testbench checks them through the cases above.
     With it, a hit is written by E6 and a miss by E9 unless contended,
     including hits behind a second lookup cycle (C5 shows the need). The
     RTL meets the same bounds another way: a delayed read holds the next
-    record in the lane's input FIFO, ahead of the input register, so no
-    write of the lane ever waits behind a read of its own (specification,
-    section 3.2). The model keeps P1 and does not model that hold, so the
-    bench runs C4 and C5 check the RTL on those cases.
+    record in the lane's input FIFO, ahead of the input register, so a
+    record queued behind a delayed read never reads in the cycle of the
+    delayed symbol's write (specification, section 3.2). A record that
+    reaches the lane one cycle after the delayed read is served can still
+    read in that cycle, and the delayed symbol's write then waits one
+    cycle, which the bench's case C6 shows. The model keeps P1 and does
+    not model that hold, so the bench runs C4 to C6 check the RTL on those
+    cases.
 11. The latency bounds exclude a symbol whose read, or the read of a symbol
     ahead of it, was held off by another lane or the merge engine.
 12. Stage A takes the forward register before the write-hold register and the
