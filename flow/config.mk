@@ -94,10 +94,11 @@ export POST_CTS_TCL           = $(PSE_FLOW)/cts_finish.tcl
 export SRAM_CLOCK_TAP_LEVELS  = 2
 export SRAM_CLOCK_BUFFER      = BUFx4_ASAP7_75t_L
 
-# Hold is repaired at both corners with a margin for routing and
-# extraction: at 10 ps, ports of u_context missed hold by 9 ps at SS
-# once timed alone with extracted wires
-export HOLD_SLACK_MARGIN      = 10
+# Hold is repaired at both corners. Before routing it is only met: a
+# margin of 0 or more also pads the ends that meet it narrowly, which
+# took over 700 cells at 5 ps. The margin is given after routing, on
+# extracted parasitics, by the ECO stage.
+export HOLD_SLACK_MARGIN      = -0.01
 export HOLD_BUFFER_CELLS      = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L \
                                 HB4xp67_ASAP7_75t_L
 export SETUP_SLACK_MARGIN     = 0
@@ -109,6 +110,14 @@ export SETUP_SLACK_MARGIN     = 0
 export FASTROUTE_TCL          = $(PSE_FLOW)/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(PSE_FLOW)/route_report.tcl
 export DETAILED_ROUTE_END_ITERATION = 64
+
+# ======================================================================
+# ECO
+# ======================================================================
+
+# Hold margin on the extracted routed block. The layout's timer reads
+# hold within 1.5 ps of sign-off's or below it (runs/route-004.rst).
+export ECO_HOLD_MARGIN        = 3
 
 # ======================================================================
 # Final report
@@ -128,7 +137,7 @@ export SCAN_SYNC_REGEX  = (^|[./])[^./]*sync[^./]*[./]
 # ======================================================================
 
 PSE_RESULTS = $(WORK_HOME)/results/asap7/pse/base
-$(PSE_RESULTS)/1_synth.odb: $(PSE_FLOW)/outline.tcl
+$(PSE_RESULTS)/1_synth.odb: $(PSE_FLOW)/outline.tcl $(PSE_FLOW)/config.mk
 $(PSE_RESULTS)/2_1_floorplan.odb: $(PSE_FLOW)/scan_swap.tcl $(PSE_FLOW)/dont_use.tcl
 $(PSE_RESULTS)/2_2_floorplan_macro.odb: $(PSE_FLOW)/pins.tcl $(PSE_FLOW)/macros.tcl
 $(PSE_RESULTS)/2_4_floorplan_pdn.odb: $(PSE_FLOW)/pdn.tcl $(PSE_FLOW)/pdn_check.tcl

@@ -119,7 +119,7 @@ foreach item $::sram_clock_pins {
         incr levels
     }
 
-    # Beside the pin, on the channel side of the macro
+    # Beside the pin, in the end of the pair's channel kept free for it
     set box [$inst getBBox]
     set offset [expr {round(1.0 * $dbu)}]
     if {$x - [$box xMin] < [$box xMax] - $x} {

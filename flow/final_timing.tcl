@@ -14,6 +14,9 @@ foreach lef $::env(TIMING_LEFS) {
 }
 read_def $::env(TIMING_DEF)
 
+# The port budgets count from the mean clock arrival, which needs the
+# parasitics in place, and the loads of the constraints need them again
+read_spef $::env(TIMING_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]

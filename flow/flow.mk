@@ -14,9 +14,13 @@ FLOW_SDC     ?= $(FLOW_DIR)/flow.sdc
 FLOW_CORES   ?= 8
 OPENROAD     ?= openroad
 
-# The routed database that the final DEF and every hand-off view are
-# written from. A post-route ECO stage points it at its own result.
-FINAL_ODB    ?= $(FLOW_RESULTS)/6_final.odb
+# The routed block is repaired by the ECO stage, whose results are a
+# flow variant of their own. Every final view comes from there.
+ECO_DIR       = $(FLOW_DIR)/eco
+ECO_RESULTS   = $(FLOW_DIR)/results/asap7/pse/eco
+ECO_LOGS      = $(FLOW_DIR)/logs/asap7/pse/eco
+FINAL_RESULTS = $(ECO_RESULTS)
+FINAL_ODB    ?= $(FINAL_RESULTS)/6_final.odb
 
 # The platform marks these unusable, but its list is overwritten by any
 # list from the design, so the flow's own goes on the command line. Flops
@@ -37,7 +41,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_TCL = $(wildcard flow/*.tcl)
 
 .PHONY: floorplan place cts grt route final picture check-layout check-layout-fault place-def ir \
-        power-sources run-row final-views place-checks-fault final-picture
+        power-sources run-row final-views place-checks-fault final-picture eco
 
 # ======================================================================
 # Inputs
@@ -87,11 +91,74 @@ grt: cts
 route: cts
 	$(FLOW_MAKE) route
 
-# Final database, DEF, netlist and GDS. The SRAMs have no layout and
-# stay black boxes in the GDS.
-final: route
-	$(FLOW_MAKE) finish
+# Repair on the extracted routed block, then fill, final report and GDS
+# of the repaired block. The SRAMs have no layout and stay black boxes
+# in the GDS.
+eco: route
+	$(MAKE) --no-print-directory $(ECO_RESULTS)/5_route.odb
+
+final: eco
+	$(FLOW_MAKE) FLOW_VARIANT=eco -o $(abspath $(ECO_RESULTS))/5_route.odb \
+	    -o $(abspath $(ECO_RESULTS))/5_route.sdc finish
 	$(MAKE) --no-print-directory final-views
+
+# ======================================================================
+# ECO stage
+# ======================================================================
+
+# The open timer's extraction of the routed DEF, as sign-off reads it
+TIMING_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(foreach vt,L SL R,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+              $(KIT_DIR)/lef/fakeram_256x64.lef
+extract_run = EXTRACT_LEFS="$(TIMING_LEFS)" EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) \
+              EXTRACT_RC_TCL=$(KIT_DIR)/setRC.tcl EXTRACT_RULES=$(KIT_DIR)/rcx_patterns.rules \
+              $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/extract.tcl > $(2).log 2>&1 \
+              || { tail -5 $(2).log; exit 1; }
+
+$(ECO_DIR)/route.def: $(FLOW_RESULTS)/5_route.odb flow/write_def.tcl
+	mkdir -p $(ECO_DIR)
+	FLOW_ODB=$< FLOW_DEF=$@ FLOW_VERILOG=$(ECO_DIR)/route.v \
+		$(PNR_EXE) -exit -no_init flow/write_def.tcl > $(ECO_DIR)/write_def.log 2>&1
+
+$(ECO_DIR)/route.spef: $(ECO_DIR)/route.def flow/extract.tcl
+	$(call extract_run,$<,$@)
+
+# A new result removes the final stages built from the old one
+$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(ECO_DIR)/route.spef flow/eco.tcl flow/config.mk
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	rm -f $(ECO_RESULTS)/6_* $(ECO_LOGS)/6_*
+	ECO_SPEF=$(abspath $(ECO_DIR)/route.spef) ECO_RESULTS=$(abspath $(ECO_RESULTS)) \
+	ECO_REPORT=$(abspath $(ECO_DIR)/eco.txt) \
+		$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco \
+		> $(ECO_DIR)/eco.log 2>&1 || { tail -20 $(ECO_DIR)/eco.log; exit 1; }
+	@cat $(ECO_DIR)/eco.txt
+
+# ======================================================================
+# Routed timing in the open timer
+# ======================================================================
+
+# One session a mode and corner on the final DEF and its extraction, in
+# the timer that sign-off runs
+TIMING_DIR   = $(FLOW_DIR)/timing
+TIMING_RUNS  = func.slow func.fast func.typical shift.slow shift.fast
+timing_libs  = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_$(1)_*.lib* $(LIB_DIR)/asap7sc7p5t_*_SLVT_$(1)_*.lib* \
+                                 $(LIB_DIR)/asap7sc7p5t_*_RVT_$(1)_*.lib*)) $(LIB_DIR)/fakeram_256x64.lib
+
+.PHONY: final-timing
+final-timing: $(foreach run,$(TIMING_RUNS),$(TIMING_DIR)/$(run).figures)
+	@for run in $(TIMING_RUNS); do echo "$$run: $$(tr '\n' ' ' < $(TIMING_DIR)/$$run.figures)"; done
+
+$(TIMING_DIR)/pse.spef: $(FLOW_DIR)/pse.final.def flow/extract.tcl
+	mkdir -p $(TIMING_DIR)
+	$(call extract_run,$<,$@)
+
+$(TIMING_DIR)/%.figures: $(TIMING_DIR)/pse.spef flow/final_timing.tcl
+	TIMING_MODE=$(word 1,$(subst ., ,$*)) TIMING_CORNER=$(word 2,$(subst ., ,$*)) TIMING_OUT=$(TIMING_DIR)/$* \
+	TIMING_LIBS="$(call timing_libs,$(call view_tag,$(word 2,$(subst ., ,$*))))" TIMING_LEFS="$(TIMING_LEFS)" \
+	TIMING_DEF=$(FLOW_DIR)/pse.final.def TIMING_SDC=constraints/$(word 1,$(subst ., ,$*)).sdc \
+	TIMING_SPEF=$(TIMING_DIR)/pse.spef \
+		$(OPENROAD) -exit -no_init flow/final_timing.tcl > $(TIMING_DIR)/$*.log 2>&1 \
+		|| { tail -5 $(TIMING_DIR)/$*.log; exit 1; }
 
 # ======================================================================
 # Views and checks
@@ -110,10 +177,10 @@ $(FLOW_DIR)/pse.final.def: $(FINAL_ODB)
 	FLOW_ODB=$< FLOW_DEF=$@ FLOW_VERILOG=$(FLOW_DIR)/pse.final_taps.v \
 		$(PNR_EXE) -exit -no_init flow/write_def.tcl > $(FLOW_LOGS)/write_def_final.log 2>&1
 
-$(FLOW_DIR)/pse.final.v: $(FLOW_RESULTS)/6_final.v
+$(FLOW_DIR)/pse.final.v: $(FINAL_RESULTS)/6_final.v
 	cp $< $@
 
-$(FLOW_DIR)/pse.final.gds: $(FLOW_RESULTS)/6_final.gds flow/gds_pins.py
+$(FLOW_DIR)/pse.final.gds: $(FINAL_RESULTS)/6_final.gds flow/gds_pins.py
 	klayout -zz -rd in_gds=$< -rd out_gds=$@ -r flow/gds_pins.py > $(FLOW_LOGS)/gds_pins.log 2>&1
 	@tail -1 $(FLOW_LOGS)/gds_pins.log
 
@@ -292,7 +359,7 @@ check-final-layout: $(FLOW_DIR)/pse.final.def
 
 # Port registers within 30 ps of their mean at every corner
 check-clock: $(FLOW_DIR)/pse.final.def
-	CLOCK_DEF=$< CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef CLOCK_SDC=$(FUNC_SDC) \
+	CLOCK_DEF=$< CLOCK_SPEF=$(FINAL_RESULTS)/6_final.spef CLOCK_SDC=$(FUNC_SDC) \
 		CLOCK_REPORT=$(FLOW_DIR)/clock_report.txt \
 		$(OPENROAD) -no_init -exit scripts/clock_report.tcl > $(FLOW_LOGS)/clock_report.log 2>&1 \
 		|| { cat $(FLOW_DIR)/clock_report.txt; exit 1; }

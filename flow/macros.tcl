@@ -61,6 +61,16 @@ set pair_width   [expr {2.0 * $macro_width + $channel}]
 set pair_gap     1.08
 set pair_pitch   [expr {$pair_width + $pair_gap}]
 set keepout      25.0
+
+# The clock pin lies at one end of the macro's west edge, and the end of
+# the channel beside it is left for the SRAM clock buffers
+set clock_room     1.62
+set clock_pin_high 0
+foreach mterm [[$sample getMaster] getMTerms] {
+    if {[$mterm getName] eq "clk"} {
+        set clock_pin_high [expr {[[$mterm getBBox] yMin] > [[$sample getMaster] getHeight] / 2}]
+    }
+}
 set mouth_depth   10.0
 set mouth_margin  4.0
 
@@ -144,11 +154,18 @@ foreach index [lsort -integer [dict keys $banks]] place $places {
         $inst setPlacementStatus FIRM
     }
 
-    # Pin channel holds no cells
+    # Pin channel holds no cells, but for the SRAM clock buffers at the
+    # clock pins' end
     set left_box  [[lindex $pair 0] getBBox]
     set right_lx  [um [[[lindex $pair 1] getBBox] xMin]]
-    create_blockage -region [list [um [$left_box xMax]] [um [$left_box yMin]] \
-        $right_lx [um [$left_box yMax]]]
+    set channel_ly [um [$left_box yMin]]
+    set channel_uy [um [$left_box yMax]]
+    if {$clock_pin_high} {
+        set channel_uy [expr {$channel_uy - $clock_room}]
+    } else {
+        set channel_ly [expr {$channel_ly + $clock_room}]
+    }
+    create_blockage -region [list [um [$left_box xMax]] $channel_ly $right_lx $channel_uy]
 
     # Each open end of the channel is kept free of the placer's cells, so
     # that the wires into the pins find room. Without it global routing
