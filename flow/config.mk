@@ -138,11 +138,11 @@ export SCAN_SYNC_REGEX  = (^|[./])[^./]*sync[^./]*[./]
 
 PSE_RESULTS = $(WORK_HOME)/results/asap7/pse/base
 $(PSE_RESULTS)/1_synth.odb: $(PSE_FLOW)/outline.tcl $(PSE_FLOW)/config.mk
-$(PSE_RESULTS)/2_1_floorplan.odb: $(PSE_FLOW)/scan_swap.tcl $(PSE_FLOW)/dont_use.tcl
+$(PSE_RESULTS)/2_1_floorplan.odb: $(PSE_FLOW)/scan_swap.tcl $(PSE_FLOW)/dont_use.tcl $(PSE_FLOW)/route_layers.tcl
 $(PSE_RESULTS)/2_2_floorplan_macro.odb: $(PSE_FLOW)/pins.tcl $(PSE_FLOW)/macros.tcl
 $(PSE_RESULTS)/2_4_floorplan_pdn.odb: $(PSE_FLOW)/pdn.tcl $(PSE_FLOW)/pdn_check.tcl
 $(PSE_RESULTS)/3_3_place_gp.odb: $(PSE_FLOW)/scan_stitch.tcl $(PSE_FLOW)/timing_report.tcl
 $(PSE_RESULTS)/3_5_place_dp.odb: $(PSE_FLOW)/place_report.tcl $(PSE_FLOW)/timing_report.tcl \
                                  $(PSE_FLOW)/place_checks.tcl
 $(PSE_RESULTS)/4_1_cts.odb: $(PSE_FLOW)/cts_prepare.tcl $(PSE_FLOW)/cts_finish.tcl $(PSE_FLOW)/timing_report.tcl
-$(PSE_RESULTS)/5_1_grt.odb: $(PSE_FLOW)/route_layers.tcl $(PSE_FLOW)/route_report.tcl
+$(PSE_RESULTS)/5_1_grt.odb: $(PSE_FLOW)/route_report.tcl
