@@ -134,7 +134,7 @@ SIGNOFF_OUT = build/signoff
 ci: ci-function place equivalence ci-early check-layout
 
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 ci-early: place
 	$(SIGNOFF) --early build/flow/pse.placed.def --out $(SIGNOFF_OUT)/early
