@@ -266,7 +266,7 @@ view_libs = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_$(call view_tag,$(1))
             $(LIB_DIR)/fakeram_256x64.lib
 view_run  = VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SDC=$(VIEWS_DIR)/nodrive.$(2).sdc \
             VIEW_ODB=$(FINAL_ODB) VIEW_DIR=$(VIEWS_DIR) \
-            VIEW_LIBS="$(call view_libs,$(1))" VIEW_RCX_RULES=$(KIT_DIR)/rcx_patterns.rules \
+            VIEW_LIBS="$(call view_libs,$(1))" VIEW_SPEF=$(TIMING_DIR)/pse.spef \
             $(PNR_EXE) -exit -no_init -threads $(FLOW_CORES) flow/views.tcl \
             > $(VIEWS_DIR)/views_$(2)_$(1).log 2>&1 || { tail -5 $(VIEWS_DIR)/views_$(2)_$(1).log; exit 1; }
 
@@ -296,7 +296,8 @@ $(VIEWS_DIR)/nodrive.%.sdc: constraints/%.sdc
 	grep -v '^set_driving_cell' $< > $@
 
 # The slow session also writes the LEF and the functional constraints
-$(VIEWS_DIR)/pse.%.lib: $(FINAL_ODB) $(VIEWS_DIR)/nodrive.func.sdc flow/views.tcl scripts/view_header.py
+$(VIEWS_DIR)/pse.%.lib: $(FINAL_ODB) $(TIMING_DIR)/pse.spef $(VIEWS_DIR)/nodrive.func.sdc flow/views.tcl \
+                        scripts/view_header.py
 	$(if $(filter slow,$*),VIEW_LEF=$(VIEWS_DIR)/pse.lef) $(call view_run,$*,func)
 	$(VIEW_HEADER) $@
 	$(if $(filter slow,$*),$(VIEW_HEADER) $(VIEWS_DIR)/pse.lef)
@@ -306,7 +307,7 @@ $(VIEWS_DIR)/pse.lef: $(VIEWS_DIR)/pse.slow.lib
 $(VIEWS_DIR)/pse.func.sdc: $(VIEWS_DIR)/pse.slow.lib scripts/view_header.py
 	$(VIEW_HEADER) --source $(VIEWS_DIR)/pse.func.slow.sdc $@
 
-$(VIEWS_DIR)/pse.shift.slow.sdc: $(FINAL_ODB) $(VIEWS_DIR)/nodrive.shift.sdc flow/views.tcl
+$(VIEWS_DIR)/pse.shift.slow.sdc: $(FINAL_ODB) $(TIMING_DIR)/pse.spef $(VIEWS_DIR)/nodrive.shift.sdc flow/views.tcl
 	$(call view_run,slow,shift)
 
 $(VIEWS_DIR)/pse.shift.sdc: $(VIEWS_DIR)/pse.shift.slow.sdc scripts/view_header.py
@@ -342,7 +343,7 @@ SCAN_SIMULATE ?= tools/simulate.sh
 # The bump feed points follow the floorplan's M9 straps, so they are
 # written again first; a change shows in the checkout. The views are
 # built first because the run compares them with the committed ones.
-signoff: views power-sources
+signoff: views power-sources final-timing
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	signoff run signoff/pse.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pse $(SIGNOFF_FLAGS) || status=1; \

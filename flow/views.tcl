@@ -16,19 +16,21 @@ read_db $::env(VIEW_ODB)
 # Parasitics
 # ======================================================================
 
-# ASAP7 has one set of extraction rules, so every corner gets the same
-# values, written once for each corner
-extract_parasitics -ext_model_file $::env(VIEW_RCX_RULES)
-write_spef $out_dir/pse.$corner.spef
+# The routed timing's extraction, as sign-off makes it. ASAP7 has one
+# set of extraction rules, so every corner gets the same values, written
+# once for each corner.
+file copy -force $::env(VIEW_SPEF) $out_dir/pse.$corner.spef
 
 # ======================================================================
 # Constraints
 # ======================================================================
 
 # The copy of the constraints has no driving cell, because a timing
-# model would count the port driver into every arc. The parasitics are
-# read again after set_load.
+# model would count the port driver into every arc. The parasitics come
+# first, because the port budgets count from the mean clock arrival, and
+# again after set_load.
 set ::clock_tree_built 1
+read_spef $out_dir/pse.$corner.spef
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 read_spef $out_dir/pse.$corner.spef
