@@ -15,7 +15,8 @@ plan alone. Concrete cases were worked through it step by step, its budgets
 were recomputed across boundaries and corners, and only faults that could be
 shown with a failing case were kept. The plan was then fixed. A second pass
 over the fixed plan found six further cases (S1 to S6), each of which held
-for the plan. Every fix below is part of the specification
+for the plan. Closure of the routed block found one more (S7), which
+changes the clock plan. Every fix below is part of the specification
 (doc/spec.rst), and the section that holds it is given in brackets.
 
 A finding is high when it gives a wrong result, a hang or a missed target in
@@ -134,6 +135,14 @@ S6    ``LAMBDA`` is written while the candidates  high      A lambda write goes 
       cost is formed with the old lambda and                between superblocks (6).
       candidate B's with the new one, and the
       decide compares the two.
+S7    The stock clock tree clocks the 18 SRAMs    medium    Each SRAM gets a clock buffer of its    Hold report by endpoint
+      on a tree of their own, and a buffer                  own beside its clock pin, fed one       class, run route-004
+      shared by both macros of a bank loads them            level above the register leaves, and
+      with 50 fF. The SRAM clocks then arrive up            the channel end beside the clock pins
+      to 90 ps after the registers at FF, the               is kept free for it. Hold cells at the
+      50 ps SRAM input hold misses by up to                 SRAM inputs fell from 4,705 to 547
+      65 ps, and hold repair puts 4,705 buffers             (8.1).
+      on the 1,332 SRAM inputs.
 ====  ==========================================  ========  ======================================  ============================
 
 3 Suggestions not taken

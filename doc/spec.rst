@@ -340,6 +340,38 @@ holds both at 1 by case analysis. Setup is signed off at SS and hold at SS and
 FF. The derate is 5% on cells and wires and 10% on the SRAM views, which
 exist for the typical corner only.
 
+Each SRAM is clocked by a buffer of its own beside its clock pin, in the end
+of the pair's channel that is kept free of other cells. The buffer is fed
+from the net one level above the nearest leaf driver of the register tree,
+so the SRAM clock has the registers' depth and a nominal offset of 0 from
+the registers that launch into it. The offset follows from the budget below,
+with the SRAM view's figures and the FF and SS readings of run route-004.
+
+==========================================  ==============  ===============
+Quantity                                    FF              SS
+==========================================  ==============  ===============
+SRAM input hold, with the 10% derate        55 ps           55 ps
+Hold uncertainty                            8 ps            8 ps
+Launch flop clock to output (SDFHx1)        about 30 ps     about 65 ps
+Shortest logic from a flop to an SRAM pin   about 15 ps     about 30 ps
+Write path setup slack at the SRAM pins     n/a             +180 ps
+Read path setup slack from the SRAM outputs n/a             +406 ps
+Measured SRAM clock offset, 18 macros       -19 to +11 ps   -23 to +17 ps
+==========================================  ==============  ===============
+
+A positive offset means that the SRAM clock arrives ahead of the mean
+arrival of its launch registers. The shortest path into an SRAM pin arrives
+about 45 ps after its launch edge at FF, and the pin needs 63 ps after the
+SRAM's edge, so a lead of about 20 ps at FF would meet every SRAM hold
+without cells. The write paths' slack at SS would allow a lead of up to
+about 150 ps, and the read paths gain what the write paths lose. The buffers
+of the north-row banks (B0 to B3) and of B8 are fed from tree nets up to
+79 um away, so their clocks come up to 19 ps after the registers at FF, and
+about 550 hold cells at the SRAM inputs make up the rest. A tap one level
+higher gave 1,899 hold cells in all, against 2,682, but left one gcell
+edge of global routing over capacity, so the tap stays one level above the
+leaves.
+
 8.2 Resets
 ----------
 
