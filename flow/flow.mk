@@ -144,8 +144,11 @@ TIMING_RUNS  = func.slow func.fast func.typical shift.slow shift.fast
 timing_libs  = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_$(1)_*.lib* $(LIB_DIR)/asap7sc7p5t_*_SLVT_$(1)_*.lib* \
                                  $(LIB_DIR)/asap7sc7p5t_*_RVT_$(1)_*.lib*)) $(LIB_DIR)/fakeram_256x64.lib
 
-.PHONY: final-timing
-final-timing: $(foreach run,$(TIMING_RUNS),$(TIMING_DIR)/$(run).figures)
+.PHONY: final-timing timing-figures
+final-timing: final
+	$(MAKE) --no-print-directory timing-figures
+
+timing-figures: $(foreach run,$(TIMING_RUNS),$(TIMING_DIR)/$(run).figures)
 	@for run in $(TIMING_RUNS); do echo "$$run: $$(tr '\n' ' ' < $(TIMING_DIR)/$$run.figures)"; done
 
 $(TIMING_DIR)/pse.spef: $(FLOW_DIR)/pse.final.def flow/extract.tcl
