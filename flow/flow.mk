@@ -164,6 +164,23 @@ $(TIMING_DIR)/%.figures: $(TIMING_DIR)/pse.spef flow/final_timing.tcl
 		|| { tail -5 $(TIMING_DIR)/$*.log; exit 1; }
 
 # ======================================================================
+# Hold report
+# ======================================================================
+
+# Hold cells of the final database by endpoint class, and hold slack by
+# class with them taken out, in both modes at both corners. The database
+# is named from the base results folder, as the flow's loader reads it.
+HOLD_REPORT_MARGIN ?= 25
+.PHONY: hold-report
+hold-report: final
+	HOLD_ODB=../$(notdir $(FINAL_RESULTS))/6_final.odb HOLD_ODB_SDC=../$(notdir $(FINAL_RESULTS))/6_final.sdc \
+	HOLD_MARGIN_PS=$(HOLD_REPORT_MARGIN) HOLD_REPORT=$(abspath $(FLOW_DIR))/hold_report.txt \
+	HOLD_MODES="func=$(abspath constraints/func.sdc) shift=$(abspath constraints/shift.sdc)" \
+		$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/hold_report.tcl) RUN_LOG_NAME_STEM=hold_report \
+		> $(FLOW_DIR)/hold_report.log 2>&1 || { tail -20 $(FLOW_DIR)/hold_report.log; exit 1; }
+	@cat $(FLOW_DIR)/hold_report.txt
+
+# ======================================================================
 # Views and checks
 # ======================================================================
 
