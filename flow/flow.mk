@@ -370,21 +370,32 @@ signoff: views power-sources final-timing
 	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
 	exit $$status
 
-signoff-checks: check-final-layout check-clock check-scan check-scan-fault check-withdrawn \
-                check-reset-states
+signoff-checks: check-final-layout check-clock check-clock-fault check-scan check-scan-fault \
+                check-withdrawn check-reset-states
 
 # Utilization, keep-out, pins, macros, chains, SLVT share and layers
 check-final-layout: $(FLOW_DIR)/pse.final.def
 	CHECK_DEF=$< CHECK_NETLIST=$(FLOW_RESULTS)/1_2_yosys.v CHECK_SDC=$(FLOW_SDC) \
 		$(OPENROAD) -no_init -exit scripts/check_layout.tcl
 
-# Port registers within 30 ps of their mean at every corner
-check-clock: $(FLOW_DIR)/pse.final.def
-	CLOCK_DEF=$< CLOCK_SPEF=$(FINAL_RESULTS)/6_final.spef CLOCK_SDC=$(FUNC_SDC) \
+# Port registers within 30 ps of their mean at every corner, on the
+# extraction that sign-off reads
+check-clock: $(FLOW_DIR)/pse.final.def $(TIMING_DIR)/pse.spef
+	CLOCK_DEF=$< CLOCK_SPEF=$(TIMING_DIR)/pse.spef CLOCK_SDC=$(FUNC_SDC) \
 		CLOCK_REPORT=$(FLOW_DIR)/clock_report.txt \
 		$(OPENROAD) -no_init -exit scripts/clock_report.tcl > $(FLOW_LOGS)/clock_report.log 2>&1 \
 		|| { cat $(FLOW_DIR)/clock_report.txt; exit 1; }
 	@cat $(FLOW_DIR)/clock_report.txt
+
+# The clock report must fail on a register without a clock
+check-clock-fault: $(FLOW_DIR)/pse.final.def
+	mkdir -p $(FLOW_DIR)/fault
+	python3 tests/faults/cut_clock.py $< $(FLOW_DIR)/fault/pse.clock_cut.def
+	@if CLOCK_DEF=$(FLOW_DIR)/fault/pse.clock_cut.def CLOCK_SDC=$(FUNC_SDC) \
+		CLOCK_REPORT=$(FLOW_DIR)/fault/clock_report.txt \
+		$(OPENROAD) -no_init -exit scripts/clock_report.tcl > $(FLOW_DIR)/fault/clock_report.log 2>&1; then \
+		echo "check-clock-fault: the register without a clock was not found"; exit 1; fi
+	@grep "registers without a clock arrival" $(FLOW_DIR)/fault/clock_report.txt
 
 # A pattern through every chain of the final netlist
 check-scan: $(FLOW_DIR)/pse.final.v

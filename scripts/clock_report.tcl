@@ -69,7 +69,9 @@ foreach pin [get_pins -hierarchical {*/CLK */clk}] {
     dict set clock_pins [string range $name 0 [expr {[string last / $name] - 1}]] $pin
 }
 
+# The database escapes brackets in instance names and the timer does not
 proc pin_of {inst_name pin_name} {
+    set inst_name [string map {\\ {}} $inst_name]
     if {![dict exists $::clock_pins $inst_name]} {
         return {}
     }
@@ -220,6 +222,7 @@ set failures {}
 foreach corner [dict keys $corners] {
     set all [dict create]
     set ports [dict create]
+    set unclocked 0
     foreach inst [$block getInsts] {
         if {![is_register $inst]} {
             continue
@@ -227,6 +230,7 @@ foreach corner [dict keys $corners] {
         set name [$inst getName]
         set found [arrival [pin_of $name CLK] $corner]
         if {$found eq ""} {
+            incr unclocked
             continue
         }
         lassign $found clock time
@@ -234,6 +238,10 @@ foreach corner [dict keys $corners] {
         if {[dict exists $port_registers $name]} {
             dict lappend ports $clock [list $name $time]
         }
+    }
+
+    if {$unclocked > 0} {
+        lappend failures "$corner: $unclocked registers without a clock arrival"
     }
 
     foreach clock [lsort [dict keys $all]] {
