@@ -147,7 +147,7 @@ M7       Vertical     0.544 um   10.8 um      Straps, 14% of the layer, the rest
                                               signals
 M8       Horizontal   2.0 um     6.0 um       Over the north and south macro rows
 M8       Horizontal   1.6 um     12.0 um      Middle band
-M9       Vertical     2.0 um     12.0 um      Supply pins of the block
+M9       Vertical     2.0 um     6.0 um       Supply pins of the block
 =======  ===========  =========  ===========  ===========================================
 
 M8 and M9 carry no signals, and 2.0 um is the widest strap that the rules of
@@ -164,7 +164,7 @@ The grid is fed at the chip's bumps and not along whole straps. Each rail's
 bumps stand 50 um apart, VDD at (25 + 50i, 25 + 50j) um and VSS at
 (50 + 50i, 50 + 50j) um from the die's lower left corner. A bump feeds every
 M9 strap of its rail under its 16 um pad, at three heights 6 um apart. With
-the 12 um pitch, every pad covers at least one strap of its rail.
+the 6 um pitch, every pad covers two or three straps of its rail.
 ``flow/power_sources.tcl`` reads the straps from the floorplan and writes the
 feed points as ``flow/power_sources.toml`` for the sign-off power sources,
 and as source files for the flow's own drop analysis.
@@ -215,12 +215,12 @@ flop nearest its end that is not in a synchronizer, and its scan input and
 output pass through buffers of their own. The scan enable reaches every flop
 and clock gate through the buffer tree of the placement repair.
 
-The chains of the current netlist are listed below.
+The chains of the released layout (run release-1.0) are listed below.
 
 =========  ========  ==========  ==================
 Chains     Clock     Flops       Longest chain
 =========  ========  ==========  ==================
-0 to 18    ``clk``   9,510       501
+0 to 18    ``clk``   9,346       492
 19         ``pclk``  70          70
 =========  ========  ==========  ==================
 

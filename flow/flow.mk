@@ -357,7 +357,7 @@ SIGNOFF_FLAGS =
 SCAN_DIR      = build/scan
 SCAN_SIMULATE ?= tools/simulate.sh
 
-.PHONY: signoff signoff-checks check-final-layout check-clock check-scan check-scan-fault \
+.PHONY: signoff signoff-checks check-final-layout check-clock check-clock-fault check-scan check-scan-fault \
         check-reset-states
 
 # The bump feed points follow the floorplan's M9 straps, so they are
