@@ -145,13 +145,17 @@ ci-early: place
 
 include flow/handoff.mk
 
-# The whole sign-off with the release bars and its figures recorded, then
-# the hand-off folder of the same build, written even after a failed run
-# because its manifest carries the verdict
-.PHONY: release
+# The whole sign-off with the release bars, then the hand-off folder of
+# the same build, written even after a failed run because its manifest
+# carries the verdict. The release compares its figures with the committed
+# record, which a run of its own writes (make record).
+.PHONY: release record
 release:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS="--release --record" || status=1; \
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) --no-print-directory check-handoff-fault handoff || exit 1; \
 	cp $(HANDOFF_DIR)/manifest.txt runs/release.manifest.txt; \
 	exit $$status
+
+record:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record

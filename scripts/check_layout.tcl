@@ -343,11 +343,18 @@ dict for {index pair} $banks {
         }
     }
 
-    set channel_box [list [$left_box xMax] [$left_box yMin] [$right_box xMin] [$left_box yMax]]
+    # Up to 2 um at one end of the channel may stay open for the SRAM
+    # clock buffers beside the clock pins
+    set room [expr {2 * $dbu}]
+    set channel_boxes [list \
+        [list [$left_box xMax] [$left_box yMin] [$right_box xMin] [expr {[$left_box yMax] - $room}]] \
+        [list [$left_box xMax] [expr {[$left_box yMin] + $room}] [$right_box xMin] [$left_box yMax]]]
     set blocked 0
     foreach blockage [$block getBlockages] {
-        if {![$blockage isSoft] && [covers [$blockage getBBox] {*}$channel_box]} {
-            set blocked 1
+        foreach channel_box $channel_boxes {
+            if {![$blockage isSoft] && [covers [$blockage getBBox] {*}$channel_box]} {
+                set blocked 1
+            }
         }
     }
     if {!$blocked} {
@@ -440,7 +447,7 @@ proc serial_loads {net} {
             set pin [[$iterm getMTerm] getName]
             if {$pin eq "SI"} {
                 lappend loads $inst
-            } elseif {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            } elseif {[regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
                 lappend nets [output_net $inst]
             }
         }
@@ -459,7 +466,7 @@ proc reaches_port {net name} {
         }
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {![$iterm isOutputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            if {![$iterm isOutputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]} {
                 lappend nets [output_net $inst]
             }
         }
@@ -569,7 +576,7 @@ while {[llength $pending]} {
             incr inverted $parity
         } elseif {[regexp {^(BUF|HB)} $master_name]} {
             lappend pending [list [output_net $inst] $parity]
-        } elseif {[regexp {^INV} $master_name]} {
+        } elseif {[regexp {^(INV|CKINV)} $master_name]} {
             lappend pending [list [output_net $inst] [expr {1 - $parity}]]
         }
     }
