@@ -5,17 +5,17 @@ pse,bench_lanes,3
 pse,bench_miss_latency_cycles,5
 pse,bench_search_rate_milli,320
 pse,bench_symbol_rate_milli,1499
-pse,cell_area_um2,10088.7
+pse,cell_area_um2,8937.8
 pse,core_area_um2,32926.6
 pse,die_area_um2,38918.9
 pse,excepted_endpoints,1510
 pse,exceptions,20
-pse,hold_slack_ns,0.015781
+pse,hold_slack_ns,0.004604
 pse,max_delays_ns,1.111
 pse,period_ns,1.111
-pse,power_mw,87.9065
-pse,setup_slack_ns,0.045422
+pse,power_mw,87.2649
+pse,setup_slack_ns,0.042872
 pse,symbol_rate_per_lane_milli,499.667
 pse,synth_cells,52294
 pse,timed_endpoints,40198
-pse,wire_length_um,777852
+pse,wire_length_um,747235
