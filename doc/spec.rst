@@ -626,6 +626,32 @@ lies over a macro row feeds up to 50 x 42 um at 1.6 W/mm2, about 3.4 mW or
 4.9 mA at 0.7 V, before the cells' share. The drop is checked on the first
 floorplan.
 
+The sign-off power and IR runs form each SRAM's power from two parts. The
+first is the power of the macro's typical Liberty view at the workload's
+activity, which is 2.58 mW for each SRAM in run release-1.0 (2.42 mW
+internal, 0.13 mW leakage and the rest in switching of its pins). The
+second is the 1.5 mW per active SRAM of this section, which the sign-off
+configuration adds to each instance. The two overlap, since both stand for
+the macro's own consumption, so the sum of 4.08 mW for each SRAM is a
+pessimistic figure. The drop at each of these loads is listed below, from
+``make ir-final`` on the released block, with the cells at their own power
+at the workload (13.9 mW) in both cases.
+
+===========================================  ===========  ===========  ==========
+SRAM load                                    VDD          VSS          Power
+===========================================  ===========  ===========  ==========
+Liberty power plus 1.5 mW, as in sign-off    5.35 mV,     10.44 mV,    87.3 mW
+                                             0.76%        1.49%
+1.5 mW for each SRAM alone                   2.18 mV,     4.13 mV,     40.9 mW
+                                             0.31%        0.59%
+===========================================  ===========  ===========  ==========
+
+The flow's analysis takes the resistances of M8 and M9 from
+``flow/layer_rc.tcl``, and sign-off takes the kit's, so its first row is
+compared with the sign-off figure in run release-1.0. Every SRAM figure
+here is an estimate, because the macro has an abstract view and a
+typical-only Liberty model with no measured power.
+
 10.5 Clock trees
 ----------------
 

@@ -243,6 +243,25 @@ ir: power-sources
 		> $(FLOW_LOGS)/ir_$(IR_STAGE).log 2>&1
 	@cat $(FLOW_DIR)/ir/ir.txt
 
+# Static drop of the final block at the sign-off run's power of each
+# instance: once with the SRAMs as sign-off counts them (their Liberty power
+# at the workload plus 1.5 mW each) and once at 1.5 mW each alone
+IR_POWER_TSV ?= $(SIGNOFF_OUT)/pse/power/instances.tsv
+.PHONY: ir-final
+ir-final: power-sources
+	@test -s $(IR_POWER_TSV) || { echo "ir-final: no instance power in $(IR_POWER_TSV)"; exit 1; }
+	@for case in added alone; do \
+	    mkdir -p $(FLOW_DIR)/ir-final/$$case; \
+	    cp $(FLOW_DIR)/ir/VDD.vsrc $(FLOW_DIR)/ir/VSS.vsrc $(FLOW_DIR)/ir-final/$$case/; \
+	    FLOW_ODB=$(FINAL_ODB) FLOW_IR_DIR=$(FLOW_DIR)/ir-final/$$case FLOW_POWER_TSV=$(IR_POWER_TSV) \
+	    FLOW_SRAM_ADDED=$$(test $$case = added && echo 1 || echo 0) \
+	    FLOW_LIB_DIR=build/kit/asap7/lib/NLDM FLOW_PLATFORM=build/kit/asap7 FLOW_SDC=$(FLOW_SDC) \
+	    $(PNR_EXE) -exit -no_init -threads $(FLOW_CORES) flow/ir.tcl \
+	    > $(FLOW_DIR)/ir-final/$$case.log 2>&1 || { tail -5 $(FLOW_DIR)/ir-final/$$case.log; exit 1; }; \
+	    grep "FLW-096[04]" $(FLOW_DIR)/ir-final/$$case.log; \
+	    sed "s/^/$$case: /" $(FLOW_DIR)/ir-final/$$case/ir.txt; \
+	done
+
 # Feed points of the bumps, for sign-off's power sources
 power-sources: $(FLOW_RESULTS)/2_floorplan.odb
 	FLOW_ODB=$< FLOW_SOURCES=flow/power_sources.toml FLOW_IR_DIR=$(FLOW_DIR)/ir \

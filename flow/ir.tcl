@@ -24,19 +24,62 @@ source [file join [file dirname [info script]] layer_rc.tcl]
 # Loads
 # ======================================================================
 
+# Each SRAM draws sram_mw. With a power file of the sign-off run, every
+# other instance draws its power from there, and with FLOW_SRAM_ADDED the
+# SRAMs draw their own figure from there plus sram_mw, as in sign-off.
+set powers [dict create]
+if {[info exists ::env(FLOW_POWER_TSV)]} {
+    set handle [open $::env(FLOW_POWER_TSV)]
+    set header [split [gets $handle] \t]
+    set name_column  [lsearch -exact $header instance]
+    set power_column [lsearch -exact $header total_w]
+    if {$name_column < 0 || $power_column < 0} {
+        utl::error FLW 962 "no instance or total_w column in $::env(FLOW_POWER_TSV)"
+    }
+    while {[gets $handle line] >= 0} {
+        set fields [split $line \t]
+        dict set powers [lindex $fields $name_column] [lindex $fields $power_column]
+    }
+    close $handle
+}
+set sram_added [expr {[info exists ::env(FLOW_SRAM_ADDED)] && $::env(FLOW_SRAM_ADDED)}]
+
 set block [ord::get_db_block]
 set srams 0
 set unplaced 0
+set from_file 0
+set missing 0
+set total 0.0
 foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
     if {[[$inst getMaster] isBlock]} {
-        set_pdnsim_inst_power -inst [$inst getName] -power [expr {$sram_mw * 1e-3}]
+        set power [expr {$sram_mw * 1e-3}]
+        if {$sram_added} {
+            if {![dict exists $powers $name]} {
+                utl::error FLW 963 "no power for SRAM $name"
+            }
+            set power [expr {$power + [dict get $powers $name]}]
+        }
         incr srams
     } elseif {![$inst isPlaced]} {
-        set_pdnsim_inst_power -inst [$inst getName] -power 0.0
+        set power 0.0
         incr unplaced
+    } elseif {[dict size $powers] == 0} {
+        continue
+    } elseif {[dict exists $powers $name]} {
+        set power [dict get $powers $name]
+        incr from_file
+    } else {
+        set power 0.0
+        incr missing
     }
+    set_pdnsim_inst_power -inst [$inst getName] -power $power
+    set total [expr {$total + $power}]
 }
-utl::info FLW 960 "$srams SRAMs at $sram_mw mW, $unplaced unplaced cells left out"
+utl::info FLW 960 "$srams SRAMs at $sram_mw mW[expr {$sram_added ? { added to their own power} : {}}], $unplaced unplaced cells left out"
+if {[dict size $powers]} {
+    utl::info FLW 964 [format "%d cells from the power file, %d not in it, %.2f mW in all" $from_file $missing [expr {$total * 1e3}]]
+}
 
 # ======================================================================
 # Analysis
