@@ -377,7 +377,7 @@ SCAN_DIR      = build/scan
 SCAN_SIMULATE ?= tools/simulate.sh
 
 .PHONY: signoff signoff-checks check-final-layout check-clock check-clock-fault check-scan check-scan-fault \
-        check-reset-states
+        check-reset-states check-reset-states-fault
 
 # The bump feed points follow the floorplan's M9 straps, so they are
 # written again first; a change shows in the checkout. The views are
@@ -390,7 +390,7 @@ signoff: views power-sources final-timing
 	exit $$status
 
 signoff-checks: check-final-layout check-clock check-clock-fault check-scan check-scan-fault \
-                check-withdrawn check-reset-states
+                check-withdrawn check-reset-states check-reset-states-fault
 
 # Utilization, keep-out, pins, macros, chains, SLVT share and layers
 check-final-layout: $(FLOW_DIR)/pse.final.def
@@ -426,6 +426,10 @@ check-scan: $(FLOW_DIR)/pse.final.v
 # No control output unknown after a reset of either domain, in four states
 check-reset-states:
 	bash tb/run.sh four-state resets
+
+# The same run must fail on RTL with an output register left without reset
+check-reset-states-fault:
+	bash tests/faults/unreset_output.sh
 
 # The same test must fail on a chain that is one flop short
 check-scan-fault: $(FLOW_DIR)/pse.final.v
