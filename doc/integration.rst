@@ -12,11 +12,13 @@ Hitching-PSE integration notes
 
 The ``pse`` block is the partition-search rate engine of one AV1 encoder
 core, and the chip carries one in each of its eight cores. It is a hard block
-on ASAP7 with a 1.2:1 outline, wider than tall, which is fixed at RTL freeze.
-The first estimate is 210 x 175 um (specification, section 10.1), and the
-outline in the handed-off LEF is the one that holds. Its ports and registers
-are given in the interface specification (doc/interface.rst), and its design
-in the specification (doc/spec.rst).
+on ASAP7 with a die of 216.108 x 180.090 um (38,918.9 um2, 1.2:1), fixed at
+RTL freeze, and a core 1.08 um inside each edge. Its ports and registers are
+given in the interface specification (doc/interface.rst), and its design in
+the specification (doc/spec.rst).
+
+Every figure below comes from run release-1.0, the release build and
+sign-off run recorded in runs/release-1.0.rst, unless another run is named.
 
 2 Hand-off views
 ================
@@ -71,6 +73,9 @@ with its figure.
 3 Clocks and resets
 ===================
 
+3.1 Clock pins
+--------------
+
 The chip provides the clocks and resets below. All of them enter on the south
 edge.
 
@@ -85,28 +90,85 @@ Pin            Requirement
 ``test_mode``  Low in operation
 =============  ==================================================================
 
-Each reset is synchronized inside the block, which asserts it at once and
-releases it on its own clock. The chip balances its ``clk`` to the block's
-pin with the block's clock insertion delay, which the timing reports give.
-Inside the block the port registers on all four edges are clocked within
-30 ps of their mean.
+3.2 Insertion delay
+-------------------
 
-4 Reset sequencing
-==================
+The chip balances each clock to the block's pin with the block's insertion
+delay, which is the arrival at the register clock pins counted from the
+block's clock pin. It is given below for each corner, with the parasitics
+of the sign-off extraction, from ``make check-clock``
+(``build/flow/clock_report.txt``). The ``clk`` tree has 9,348 register
+sinks and 18 SRAM clock pins, and ``pclk`` has 74 register sinks.
 
-Apart from the synchronizers, every flop of the block has a synchronous
-reset, so a reset takes effect on clock edges. At power-up both clocks must
-run while ``rst_n`` and ``presetn`` are low, long enough for the synchronized
-resets to reach every flop, and the chip must not act on the block's outputs
-before then. The number of cycles is fixed with the RTL. The two resets can
-be released in either order.
+=========  =====================================  ==========================
+Corner     ``clk`` registers, min / mean / max    ``pclk`` registers, mean
+=========  =====================================  ==========================
+SS         253.0 / 264.2 / 277.7 ps               63.7 ps
+FF         143.6 / 151.9 / 164.8 ps               34.7 ps
+TT         182.3 / 192.5 / 205.7 ps               45.3 ps
+=========  =====================================  ==========================
+
+The port budgets of section 5 count from the mean arrival at the port
+registers, which are the registers that load an input port or drive an
+output port through logic alone. Their spread is given below. The
+specification allows 30 ps off the mean.
+
+=========  ==========================  ==================  =====================
+Corner     ``clk`` port registers,     Furthest off the    ``pclk`` port
+           mean                        mean                registers, off mean
+=========  ==========================  ==================  =====================
+SS         258.2 ps (879 registers)    13.0 ps             0.4 ps (64 registers)
+FF         148.3 ps                    9.3 ps              0.4 ps
+TT         187.5 ps                    11.0 ps             0.4 ps
+=========  ==========================  ==================  =====================
+
+3.3 SRAM clock offset
+---------------------
+
+Each SRAM is clocked by a buffer of its own, fed one level above the
+register leaves (specification, section 8.1). Its clock therefore has the
+registers' depth, with a nominal offset of 0 from the registers that launch
+into it. The measured offset against those registers is -19 to +11 ps at FF
+and -23 to +17 ps at SS (run route-004, same layout), where a positive
+offset means that the SRAM clock comes first. The SRAM clock pins arrive at
+144.1 to 175.1 ps at FF and 252.6 to 291.1 ps at SS. The offset is inside
+the block and needs nothing from the chip.
+
+4 Reset sequence
+================
+
+Each reset passes through a two-flop synchronizer of its own clock, which
+asserts at once and releases on the second edge. Every other flop has a
+synchronous reset, which each unit takes through one more register. The
+timing of each reset in clock edges is therefore as given below.
+
+=================================  ===============================================
+Event                              Edges of the reset's own clock
+=================================  ===============================================
+Reset asserted                     Every flop of the domain is reset on the
+                                   second edge, and the core's transfer outputs
+                                   (``cand_ready``, ``ctxld_ready``,
+                                   ``dec_valid``, ``ctxst_valid``) are low from
+                                   then. ``apb_pready`` is low from the first
+                                   ``pclk`` edge.
+Shortest reset                     2 rising edges while the reset is low
+Reset released                     The synchronizer output rises on the second
+                                   edge and the units leave reset on the third
+``ctxld_ready`` after ``rst_n``    High within 4 ``clk`` cycles
+Core-in-reset flag at the APB      Released two ``pclk`` edges after ``rst_n``
+                                   rises
+=================================  ===============================================
+
+Both clocks must run while the resets are low at power-up, for at least two
+edges of each. The resets can be released in either order.
 
 After a core reset the engine is in the load phase, with both lambdas at 0.
 The normal start of a tile is therefore as follows:
 
 #. Write ``LAMBDA``. A value written before the first cost of the first
    superblock is active for that superblock.
-#. Send the 256 rows of the tile's base CDFs on the context load port.
+#. Send the 256 rows of the tile's base CDFs on the context load port, once
+   ``ctxld_ready`` is high.
 #. Send candidate records once ``cand_ready`` rises.
 
 A core reset alone drops every branch, queued record and decision, and
@@ -115,18 +177,22 @@ that has not returned a decision as lost, and restart the tile with a context
 load.
 
 An APB access that needs the core completes with ``apb_pslverr`` while the
-core is in reset and for two ``pclk`` edges after ``rst_n`` rises, including
-an access that was already waiting when the reset came. Software must check
+core is in reset and until the core-in-reset flag is released, including an
+access that was already waiting when the reset came. Software must check
 ``apb_pslverr`` and repeat such an access. An APB reset alone leaves the core
 running and keeps the lambdas, and a write that was waiting for the core
-takes full effect or none.
+takes full effect or none. While ``presetn`` is low ``apb_pready`` stays low,
+so an access that starts in the first ``pclk`` cycle after the release waits
+until the APB side has left reset. The testbench runs an access in the first
+cycle after each reset (runs ``registers`` and ``resets``).
 
 5 Port budgets
 ==============
 
 Every port is registered at the block edge, so the block's share of each path
 is one flop and a short wire. The chip's share of each path is given below as
-the input and output delay at the block's pin.
+the input and output delay at the block's pin, counted from the mean arrival
+of the port registers' clock (section 3.2).
 
 ===================  ==========  ============  ============  ==========
 Interface            Clock       Input delay   Output delay  Mode
@@ -139,50 +205,98 @@ APB                  ``pclk``    4 ns          4 ns          ``func``
 Scan                 both        4 ns          4 ns          ``shift``
 ===================  ==========  ============  ============  ==========
 
-The block is timed with a ``BUFx2_ASAP7_75t_R`` driving each input and 10 fF
-on each output. A weaker driver or a larger load must be timed again at the
-chip level.
+The minimum input and output delays are 0 ps. The block is timed with a
+``BUFx2_ASAP7_75t_R`` driving each input and 10 fF on each output. The
+resets are bounded by one ``clk`` period from the pin (1.111 ns), and the
+crossings between ``clk`` and ``pclk`` by one ``clk`` period.
+
+The chip must time again:
+
+* Every path into and out of the block with its own drivers, loads and
+  clock arrivals. The Liberty views (``pse.CORNER.lib``) carry the block's
+  side of each path, and the handed-off SDC files its budgets.
+* The clock insertion of section 3.2 against its own tree. The Liberty
+  views are written from an SDC without the driving cells, so their clock
+  arcs hold no driver delay of the chip's.
+* Hold on the inputs, whose minimum input delay of 0 ps the block met with
+  hold cells (694 of the 2,682, run route-004). A chip path with a minimum
+  delay above 0 gives slack back.
+* Paths through the SRAMs, whose figures are estimates (section 10).
 
 6 Pins, layers and keep-out
 ===========================
 
-The pin edges are given below. The pin positions within each edge are in the
-LEF.
+The pins lie on the edges below, in the stretch given, and their exact
+positions are in the LEF (``pse.lef``).
 
-=======  ======================================================================
-Edge     Ports
-=======  ======================================================================
-West     Candidate stream
-North    Context load and store
-East     Decision stream
-South    APB, ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
+=======  ======================================  ============  ======  =====
+Edge     Ports                                   Stretch (um)  Layer   Pins
+=======  ======================================  ============  ======  =====
+West     Candidate stream                        y 45.8-75.2   M4      260
+North    Context load and store                  x 92.1-131.4  M5      276
+East     Decision stream                         y 64.8-73.7   M4      66
+South    APB, ``clk``, ``pclk``, ``rst_n``,      x 91.1-125.0  M5      127
+         ``presetn``, ``scan_en``,
+         ``test_mode``, ``scan_in``,
          ``scan_out``
-=======  ======================================================================
+=======  ======================================  ============  ======  =====
 
-The block uses M1 to M7 for signals and M8 and M9 for its power grid alone,
-with its supply pins on M9. The chip routes no signal over the block.
+The block uses M1 to M7 for signals and M8 and M9 for its power grid alone.
+The supply pins ``VDD`` (35 straps) and ``VSS`` (36 straps) are M9 straps 2 um
+wide at a 6 um pitch, which run the height of the die except where they stop
+short of the keep-out. The chip routes no signal over the block.
+
+The grid is fed at the chip's bump sites, which the block's IR result
+assumes. Each rail's bumps stand 50 um apart, VDD at (25 + 50i, 25 + 50j) um
+and VSS at (50 + 50i, 50 + 50j) um from the die's lower left corner, and each
+bump feeds every M9 strap of its rail under its 16 um pad. The 121 VDD and 96
+VSS feed points are listed in ``flow/power_sources.toml``.
 
 A 25 x 25 um keep-out in the north-east corner of the outline is left for the
 chip's process and thermal monitor. The block has no cells, macros, pins or
-wires there on any layer, and its grid has a hole there. The chip places the
-monitor in the keep-out and reaches it across the north or east edge of the
-outline only.
+wires there on any layer, and its grid has a hole there. The LEF draws the
+obstructions of every layer around the keep-out, not over it, so the chip can
+place the monitor there. The chip reaches the monitor across the north or
+east edge of the outline only.
 
 7 Power and IR drop
 ===================
 
-The block is fed at the chip's bump sites. Each rail's bumps are 50 um apart,
-and each bump feeds the block's M9 straps under its 16 um pad. The block's
-own static drop is at most 2% of the supply on each rail, counted from those
-feed points. It is judged at 1.5 mW for each of the 18 SRAMs and at the
-cells' power under the workload's activity, as given in the IR report.
+The block's power and drop at the workload are given below, as the sign-off
+run measured them. The workload is the testbench's ``workload`` run on the
+final netlist at 900 MHz over 27.5 us (warm rows on every lane, isolated
+misses and a depth-first search), and the IR drop is static at the typical
+0.70 V supply, fed at the bump sites of section 6.
+
+=================================  =================================
+Figure                             Value
+=================================  =================================
+Power at the workload              87.3 mW
+SRAMs (18)                         73.4 mW, of which 27.0 mW is the
+                                   1.5 mW per SRAM added in sign-off
+Clock network                      3.9 mW
+Registers                          7.7 mW
+Logic                              2.3 mW
+Leakage (included above)           2.4 mW
+Static IR drop, VDD                5.96 mV, 0.85%
+Static IR drop, VSS                10.39 mV, 1.48%
+=================================  =================================
 
 The drop of the chip's grid up to the bump sites adds to the block's own, so
 the chip's limit for these supplies is shared between the two levels. The
-chip keeps its own drop to the feed points within its total limit less the
-block's 2%. The block's IR result holds only for feeds at the bump pitch
-above. Where the chip's bump map places them differently, the block's IR run
-is repeated with the chip's sites.
+block's limit is 2% of the supply (14 mV) on each rail, and it uses
+74% of it on VSS and 43% on VDD. The chip must keep its own drop to the feed points within
+its total limit less the block's measured drop, or less the block's full 2%
+if it wants the block's margin kept. The block's IR result holds only for
+feeds at the bump sites above. Where the chip's bump map places them
+differently, the block's IR run is repeated with the chip's sites.
+
+The SRAM power in these figures is an estimate (specification, section
+10.4). Each SRAM is counted at its typical Liberty view's power at the
+workload's activity (2.58 mW) plus the 1.5 mW per SRAM that the
+specification sets. With each SRAM at 1.5 mW alone the flow's own analysis
+gives 0.31% on VDD and 0.59% on VSS (``make ir-final``), so the figures
+above hold a margin for the SRAMs.
 
 8 Producer rules
 ================
@@ -216,11 +330,51 @@ the block can stop taking candidates until a decision is taken.
 9 Scan
 ======
 
-The scan ports are ``scan_en``, ``test_mode``, ``scan_in[S-1:0]`` and
-``scan_out[S-1:0]`` on the south edge. The chain count ``S`` is set at the
-first synthesis so that no chain exceeds 560 flops, and the LEF and netlist
-carry it. The ``clk`` flops and the ``pclk`` flops are on separate chains,
-which shift on their own clock pins at 100 MHz with ``scan_en`` and
-``test_mode`` high. The clock gates take their test enable from ``scan_en``.
-The SRAM macros are not on any chain. The order of the flops on each chain
-follows from the stitched netlist.
+The scan ports are ``scan_en``, ``test_mode``, ``scan_in[19:0]`` and
+``scan_out[19:0]`` on the south edge. Chains 0 to 18 hold the 9,346 ``clk``
+scan flops, at most 492 each, and chain 19 holds the 70 ``pclk`` flops. Each
+chain shifts on its own clock pin at 100 MHz with ``scan_en`` and
+``test_mode`` high. ``SDFHx1`` has only an inverted output, so every chain
+inverts from flop to flop. The clock gates take their test enable from
+``scan_en``. The SRAM macros are not on any chain. The order of the flops on
+each chain is in the netlist and in the flow's chain report. ``make signoff``
+shifts a pattern through every chain of the final netlist.
+
+10 Estimates and items not checked
+==================================
+
+The items below rest on an estimate or were not checked at the block level.
+The chip must allow for them.
+
+=============================  ===================================================
+Item                           State
+=============================  ===================================================
+SRAM views                     ``fakeram_256x64`` has an abstract LEF and a
+                               typical-only Liberty view, which every corner uses
+                               with a 10% derate. Timing figures and Liberty arcs
+                               on paths through the SRAMs, and the SRAM power, are
+                               estimates. The SRAM cells in the GDS are empty.
+Metal fill                     Not inserted. The rows hold filler cells only, and
+                               metal density was not checked.
+Antenna                        The kit's LEF views carry no antenna rules, so
+                               sign-off's antenna check has nothing to judge and
+                               the flow's antenna check has no rule to apply.
+Crosstalk                      Not analysed. The timer counts the extracted
+                               coupling capacitance as grounded, with no
+                               crosstalk delay or noise.
+Electromigration               Not checked, since the kit gives no current limits.
+Dynamic IR drop                Not analysed. The IR figure is static.
+Timing views                   Written in one session for each corner, from an SDC
+                               without the driving cells, in mode ``func`` alone.
+                               Exceptions given with ``-to`` (the false paths to
+                               ``scan_out`` and the bounds between ``clk`` and
+                               ``pclk``) are not in them, so those paths read too
+                               tight at the chip.
+Hold margin                    Hold at FF is met with +4.6 ps in mode ``func``. A
+                               flat chip timing can read hold a few ps worse than
+                               the block alone, so the chip should time the
+                               block's inputs and outputs flat before it takes the
+                               views' hold figures as final.
+SPEF corners                   ASAP7 has one set of extraction rules, so the three
+                               SPEF files hold the same parasitics.
+=============================  ===================================================

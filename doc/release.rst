@@ -57,15 +57,18 @@ A release is built from a clean checkout with::
     make release
 
 This runs ``make signoff`` with the release bars of the sign-off command
-(``--release``, under which no item may stay open) and records the run's
-figures in ``runs/signoff.csv`` (``--record``). It then checks that the
-hand-off stops without a sign-off run (``make check-handoff-fault``),
-writes ``build/handoff/`` and copies its manifest to
-``runs/release.manifest.txt``. The record changes ``runs/signoff.csv``
-where a figure moved, and the manifest then names that file as changed
-in the working tree. A failed sign-off run or project check
-fails the target, but the folder is still written because its manifest
-carries the verdict.
+(``--release``, under which no item may stay open and the main figures
+must lie within 2% of the committed record ``runs/signoff.csv``). It then
+checks that the hand-off stops without a sign-off run
+(``make check-handoff-fault``), writes ``build/handoff/`` and copies its
+manifest to ``runs/release.manifest.txt``. A failed sign-off run or
+project check fails the target, but the folder is still written because
+its manifest carries the verdict.
+
+The sign-off command records figures only in a run of its own. After a
+change that moves them, ``make record`` runs the whole sign-off with
+``--record``, and ``runs/signoff.csv`` is committed before the release
+run.
 
 ``make handoff`` writes the folder alone from the build as it stands. It
 remakes views that are older than the database and nothing else. It
@@ -77,8 +80,8 @@ that the run read. The GDS is held to the run in the same way where
 ===================  ==================================  ==================================
 Variable             Default                             Meaning
 ===================  ==================================  ==================================
-``FINAL_ODB``        ``build/flow/results/asap7/pse/``   Routed database of the release. An
-                     ``base/6_final.odb``                ECO stage sets its own.
+``FINAL_ODB``        ``build/flow/results/asap7/pse/``   Routed database of the release, as
+                     ``eco/6_final.odb``                 the ECO stage wrote it
 ``SIGNOFF_OUT``      ``build/signoff``                   Folder of the sign-off runs
 ``HANDOFF_SIGNOFF``  ``$(SIGNOFF_OUT)/pse``              Run whose reports are handed off
 ``HANDOFF_DIR``      ``build/handoff``                   Hand-off folder
@@ -88,10 +91,9 @@ After a new final layout the committed views are renewed with
 ``make views-commit``, which builds the views and copies them over
 ``views/`` for a commit of their own.
 
-No release has been built yet. ``make handoff`` has been run only on a
-sign-off run of the ``slack`` and ``ir`` checks, and the committed views
-were built from a layout of commit ``3ca483c``, whose RTL, constraints and
-layout scripts are those of run route-003.
+Release 1.0 was built by ``make release`` from a clean checkout of commit
+``b675f41`` (run release-1.0), and passed: ``SIGNOFF PASS pse, release:
+31 passed; not applicable: frozen, antenna, levels``.
 
 3 Manifest
 ==========
@@ -108,8 +110,23 @@ its SHA-256 and its path in the folder.
 4 Checksums
 ===========
 
-The checksums of the release are in the manifest committed at
-``runs/release.manifest.txt``.
+The checksums of release 1.0 are in the manifest committed at
+``runs/release.manifest.txt``, which names commit ``b675f41``, the
+sign-off run's verdict and the size and SHA-256 of each of the 30 files.
+The main ones are listed below.
+
+===================  ====================================================================
+File                 SHA-256
+===================  ====================================================================
+``pse.odb``          ``eecfe608a49a08b84418fccfc3e4fbe229a6be009f2b530a073307cf08af1cc3``
+``pse.def``          ``0b8e6090d9d1da451859adccb818cadc8710bec27244eecf0acc4bdfa17f85ca``
+``pse.gds``          ``080a92fc88a9b2837c6e2531dabfc0363b96783b04c612bc6973b7b67c81d229``
+``pse.v``            ``c58a0c18550a683716ba3c170f639fefd867632ab5e4b998a7ec774aeb0c9ef2``
+``pse.lef``          ``ccaf0d8f9ee39eabefc1925e6227b4be305ef59897ba981613b54d712d5fd404``
+``pse.slow.lib``     ``a33bc662d2146b1cd900618a8dab511c75c7f3b1a5f4c49728703ddb71a3a953``
+``pse.fast.lib``     ``82874e783fa38ea8db157e81948d7a6960222f17dbeaeb9a93131d71f020be2c``
+``pse.typical.lib``  ``f3bc88eee3510e11f6ce73eba749b7dfffcd1dc09ff3a669b9527a4161ee1d21``
+===================  ====================================================================
 
 5 Known limits
 ==============

@@ -347,17 +347,17 @@ so the SRAM clock has the registers' depth and a nominal offset of 0 from
 the registers that launch into it. The offset follows from the budget below,
 with the SRAM view's figures and the FF and SS readings of run route-004.
 
-==========================================  ==============  ===============
-Quantity                                    FF              SS
-==========================================  ==============  ===============
-SRAM input hold, with the 10% derate        55 ps           55 ps
-Hold uncertainty                            8 ps            8 ps
-Launch flop clock to output (SDFHx1)        about 30 ps     about 65 ps
-Shortest logic from a flop to an SRAM pin   about 15 ps     about 30 ps
-Write path setup slack at the SRAM pins     n/a             +180 ps
-Read path setup slack from the SRAM outputs n/a             +406 ps
-Measured SRAM clock offset, 18 macros       -19 to +11 ps   -23 to +17 ps
-==========================================  ==============  ===============
+===========================================  ==============  ===============
+Quantity                                     FF              SS
+===========================================  ==============  ===============
+SRAM input hold, with the 10% derate         55 ps           55 ps
+Hold uncertainty                             8 ps            8 ps
+Launch flop clock to output (SDFHx1)         about 30 ps     about 65 ps
+Shortest logic from a flop to an SRAM pin    about 15 ps     about 30 ps
+Write path setup slack at the SRAM pins      n/a             +180 ps
+Read path setup slack from the SRAM outputs  n/a             +406 ps
+Measured SRAM clock offset, 18 macros        -19 to +11 ps   -23 to +17 ps
+===========================================  ==============  ===============
 
 A positive offset means that the SRAM clock arrives ahead of the mean
 arrival of its launch registers. The shortest path into an SRAM pin arrives
