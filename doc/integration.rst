@@ -65,10 +65,9 @@ block's build fails if any instance, LEF or Liberty reference to that shape
 survives. The chip flow must use the same script, or remove the same views,
 so that no withdrawn view enters the chip.
 
-The block is signed off when one sign-off run passes at its level. Until
-then, the views come from the best routed database, the README says that the
-block is not signed off, and each open item stands in ``signoff/pending``
-with its figure.
+The block is signed off: the release run passed the sign-off command's
+release bars with nothing open, and the handed-off views, reports and
+manifest come from that run (doc/release.rst).
 
 3 Clocks and resets
 ===================
