@@ -7,6 +7,17 @@
 Hitching-PSE interface specification
 ===========================================
 
+Revision 1.1. This revision describes release 1.1 of the block, which adds
+to revision 1.0:
+
+- the sticky status bit ``SATURATED`` (``STATUS`` bit 6), set when the cost
+  unit clips a value at 2^40 - 1, and its clear by ``ERROR_CLEAR`` bit 6
+  (sections 6.1, 8, 9.2 and 9.5);
+- version 2 in the ``ID`` register (section 9.2).
+
+A release 1.0 block reads version 1, reads ``STATUS`` bit 6 as zero and
+ignores ``ERROR_CLEAR`` bit 6. Everything else is the same in both releases.
+
 1 Overview
 ==========
 
@@ -241,6 +252,39 @@ otherwise. Lambda is the active lambda (section 9.3).
 When ``dec_ready`` is low, decisions queue inside the block, and when the
 queue is full the engine stops taking candidate beats. No decision is lost.
 
+6.1 Clipped costs (revision 1.1)
+--------------------------------
+
+The cost unit clips a value at 2^40 - 1 in three places:
+
+- a branch's own cost, D + lambda * R, when its branch closes;
+- the split sum S of a SPLIT branch, when the cost of a winner beneath it is
+  added to it;
+- a branch's total, D + lambda * R + S, when a decide's winner search forms
+  it.
+
+Each clip sets the sticky bit ``SATURATED`` (``STATUS`` bit 6). Nothing else
+changes: the decision is sent with the clipped cost, a search that meets
+equal costs still takes the lower tag, no record is dropped, ``DROPPED`` does
+not count the clip, and no error bit is set. The bit stays set until a write
+of 1 to bit 6 of ``ERROR_CLEAR`` or a core reset clears it.
+
+The bit is set at the rising ``clk`` edge at which the cost unit stores the
+clipped value: for a branch's own cost, the edge at which the cost is taken
+into the branch's bank; for a split sum, the edge at which the new sum is
+written; for a total, the edge at which the total is taken for comparison.
+Every clip of a decide, of its totals, of its winner's addition to the parent
+split sum and of the closing of its candidates, has set the bit by the edge
+at which ``dec_valid`` rises for that decide's decision; the split sum is the
+last of them and is written at that edge at the earliest.
+
+A read of ``STATUS`` returns the bit as it stood at the start of the ``clk``
+cycle in which the core executes the read (section 9.1): a read executed in
+the cycle at whose end the bit is set returns 0, and a read executed in any
+later cycle returns 1 until a clear. A clear executed in the same cycle as a
+clip leaves the bit set, as a new error does for the error bits. A clear
+executed in a later cycle than the last clip clears it.
+
 7 Tile phases and context ports
 ===============================
 
@@ -270,8 +314,8 @@ all winners are folded into B0, the 256 rows of B0 are sent in address order
 own domain before use.
 
 A core reset (``rst_n``) alone returns the core to LOAD, drops every branch,
-every queued record and decision, clears the error bits and counters, and
-sets both lambdas to 0. The contents of B0 are not cleared. While the core is
+every queued record and decision, clears the error bits, the ``SATURATED``
+bit and the counters, and sets both lambdas to 0. The contents of B0 are not cleared. While the core is
 in reset ``cand_ready``, ``ctxld_ready``, ``dec_valid`` and ``ctxst_valid``
 are low. ``ctxld_ready`` rises within 4 ``clk`` cycles after ``rst_n`` is
 released. An APB access that needs the core while the core is in reset
@@ -294,7 +338,10 @@ asserted either takes full effect or none.
 Registers are 32 bits wide at word addresses on the APB (AMBA 3) protocol.
 ``ID`` is answered in the ``pclk`` domain. The others live in the core and
 are reached through a request and acknowledge crossing, so the access phase
-has wait states. An access to an unmapped or unaligned address (``apb_paddr[1:0]`` not
+has wait states. The core executes each such access in a single ``clk``
+cycle after the request has crossed: a read returns the register as it stood
+at the start of that cycle, and a write takes effect at the edge that ends
+it. An access to an unmapped or unaligned address (``apb_paddr[1:0]`` not
 zero), a write to a read-only register or a read of a write-only one
 completes with ``apb_pslverr`` high and no effect. ``apb_prdata`` is zero except on a read that completes without
 error.
@@ -307,11 +354,13 @@ The registers are listed below. Counters are 32 bits and saturate.
 ======  =================  ======  ===========  ================================================
 Offset  Name               Access  Reset        Contents
 ======  =================  ======  ===========  ================================================
-0x000   ID                 RO      0x5053_01xx  31:16 0x5053, 15:8 version 1, 7:0 ``LANES``
+0x000   ID                 RO      0x5053_02xx  31:16 0x5053, 15:8 version 2 (1.1), 7:0 ``LANES``
 0x004   LAMBDA             RW      0            15:0 pending lambda
 0x008   LAMBDA_ACTIVE      RO      0            15:0 active lambda
-0x00C   STATUS             RO      0            5:0 error bits (section 3.4), 9:8 phase, 16 idle
-0x010   ERROR_CLEAR        WO                   5:0 write 1 to clear
+0x00C   STATUS             RO      0            5:0 error bits (section 3.4), 6 ``SATURATED``
+                                                (1.1, section 6.1), 9:8 phase, 16 idle
+0x010   ERROR_CLEAR        WO                   5:0 write 1 to clear the error bit, 6 write 1
+                                                to clear ``SATURATED`` (1.1)
 0x014   COUNTER_CLEAR      WO                   any write clears 0x020 to 0x040
 0x020   RECORDS            RO      0            records taken, not dropped
 0x024   DROPPED            RO      0            records dropped
@@ -326,6 +375,9 @@ Offset  Name               Access  Reset        Contents
 
 ``STATUS`` bit 16 (idle) is high when no record, decide, merge or store is in
 progress and the decision queue is empty.
+
+``ID`` bits 15:8 give the release: 1 for 1.0 and 2 for 1.1. Bits of a
+register that the table does not name read as zero.
 
 9.3 Lambda
 ----------
@@ -372,6 +424,7 @@ Two slots of one beat for one lane         Slot 0 first
 Two loads of one row                       The later one wins
 ``LAMBDA`` write during a superblock       Held pending to the boundary
 ``ERROR_CLEAR`` and a new error together   The new error stays set
+``ERROR_CLEAR`` bit 6 and a clip at once    ``SATURATED`` stays set (1.1)
 ``COUNTER_CLEAR`` and an event together    The clear wins, the event is lost
 =========================================  ===================================
 
