@@ -5,6 +5,8 @@
 # The flow draws block pins on the pin purpose (251) alone, so a wire
 # that stops at a pin's edge leaves the pin unconnected in drawn metal.
 # Each pin shape of M1 to M9 is copied to the drawing purpose (0).
+# The file is written without time stamps, so that one database always
+# gives the same GDS.
 import klayout.db as db
 
 METALS = (19, 20, 30, 40, 50, 60, 70, 80, 90)
@@ -25,5 +27,8 @@ for metal in METALS:
     top.shapes(drawing_layer).insert(region)
     copied += region.count()
 
-layout.write(out_gds)
+options = db.SaveLayoutOptions()
+options.format = "GDS2"
+options.gds2_write_timestamps = False
+layout.write(out_gds, options)
 print(f"gds_pins: {copied} pin shapes copied to drawn metal in {out_gds}")
