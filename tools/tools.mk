@@ -35,3 +35,10 @@ EQUIV_JOB      = python3 tools/eqcheck_job.py $(EQUIV_DIR) $(EQUIV_NETLIST) \
                  $(SYNTH_DIR)/stages $(EQUIV_WALL_S) $(THREADS) $(SLOW_LIBS)
 EQUIV_RUN      = { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
                    grep -h "Verdict" run.log; exit $$status; }
+
+# ======================================================================
+# Logic difference of an ECO
+# ======================================================================
+
+# Registers paired by name between the 1.0 and the patched netlist
+LOGIC_DIFF = python3 tools/logic_diff.py
