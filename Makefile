@@ -130,8 +130,9 @@ SIGNOFF_OUT = build/signoff
 .PHONY: ci ci-function ci-early
 
 # Function checks on the sources, the flow through placement, its netlist
-# proved against the RTL, the early constraint run and the layout targets
-ci: ci-function place equivalence ci-early check-layout
+# proved against the RTL, the early constraint run and the layout targets,
+# then the function checks of the 1.1 patched sources
+ci: ci-function place equivalence ci-early check-layout ci-eco1
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
@@ -144,17 +145,19 @@ ci-early: place
 # ======================================================================
 
 include flow/handoff.mk
+-include flow_eco1/eco1.mk
 
-# The whole sign-off with the release bars, then the hand-off folder of
-# the same build, written even after a failed run because its manifest
-# carries the verdict. The release compares its figures with the committed
-# record, which a run of its own writes (make record).
+# The whole sign-off of 1.0 and 1.1 with the release bars, then the
+# hand-off folder of release 1.1 from the changed database, written even
+# after a failed run because its manifest carries the verdict. The release
+# compares its figures with the committed record, which a run of its own
+# writes (make record).
 .PHONY: release record
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
-	$(MAKE) --no-print-directory check-handoff-fault handoff || exit 1; \
-	cp $(HANDOFF_DIR)/manifest.txt runs/release.manifest.txt; \
+	$(MAKE) --no-print-directory $(ECO1_VARS) check-handoff-fault handoff || exit 1; \
+	cp build/handoff-1.1/manifest.txt runs/release-1.1.manifest.txt; \
 	exit $$status
 
 record:

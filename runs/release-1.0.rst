@@ -19,7 +19,7 @@ routed timing and the views, ran the whole sign-off command with
 ``make record`` on a build of the same layout (commit ``81484fd``, whose
 final DEF has the same SHA-256), and the release run's ``record`` check
 found all 22 of them within 2% of the record. The release's manifest is
-``runs/release.manifest.txt``.
+``runs/release-1.0.manifest.txt``.
 
 2 Sign-off
 ==========

@@ -1,0 +1,90 @@
+{
+  "top": "pse",
+  "files": [
+    "build/eco1/src/rtl/pse_pkg.sv",
+    "build/eco1/src/rtl/pse_sync.sv",
+    "build/eco1/src/rtl/pse_reset_sync.sv",
+    "build/eco1/src/rtl/pse_clock_gate.sv",
+    "build/eco1/src/rtl/pse_lambda_mult.sv",
+    "build/eco1/src/rtl/pse_apb.sv",
+    "build/eco1/src/rtl/pse_counters.sv",
+    "build/eco1/src/rtl/pse_fifo.sv",
+    "build/eco1/src/rtl/pse_sram.sv",
+    "build/eco1/src/rtl/pse_bank.sv",
+    "build/eco1/src/rtl/pse_adapt.sv",
+    "build/eco1/src/rtl/pse_lane.sv",
+    "build/eco1/src/rtl/pse_version.sv",
+    "build/eco1/src/rtl/pse_dispatch.sv",
+    "build/eco1/src/rtl/pse_cost.sv",
+    "build/eco1/src/rtl/pse_context.sv",
+    "build/eco1/src/rtl/pse.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pse_tb",
+    "files": [
+      "build/eco1/src/model/pse_model.sv",
+      "build/eco1/src/tb/pse_stimulus.sv",
+      "build/eco1/src/tb/pse_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=pipeline",
+      "+test=versions",
+      "+test=errors",
+      "+test=tiles",
+      "+test=registers",
+      "+test=resets",
+      "+test=backpressure",
+      "+test=random +seed=11",
+      "+test=random +seed=12"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "build/eco1/src/model/pse_model.sv",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

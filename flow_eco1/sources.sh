@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------
+# sources.sh  Patched copy of the sources for an ECO
+# ----------------------------------------------------------------------
+# sources.sh FOLDER DESIGN_JSON "FOLDERS" PATCH...
+set -euo pipefail
+
+out="$1"
+design="$2"
+folders="$3"
+shift 3
+
+rm -rf "$out"
+mkdir -p "$out"
+for folder in $folders; do
+    mkdir -p "$out/$(dirname "$folder")"
+    cp -r "$folder" "$out/$folder"
+done
+
+for patch in "$@"; do
+    patch -d "$out" -p1 --forward --no-backup-if-mismatch -s < "$patch"
+done
+if find "$out" -name '*.rej' | grep -q .; then
+    echo "sources: a patch did not apply"
+    exit 1
+fi
+
+# The bench scripts run from the copy's root
+ln -s "$(pwd)/tools" "$out/tools"
+python3 - "$design" "$out" <<'SCRIPT'
+import json, sys
+design, out = sys.argv[1:3]
+prefix = out.rstrip("/") + "/"
+text = open(design).read().replace(prefix, "")
+json.loads(text)
+open(f"{out}/design.json", "w").write(text)
+SCRIPT
+echo "sources: $out patched with $*"
