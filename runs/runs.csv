@@ -19,3 +19,4 @@ route-003,1e1c80a,signoff,45.4,0.0,15.8,,0,73919,22729.0,"clean checkout; SIGNOF
 route-004,63d875f,global_route,,,,0,,,,"global-route adjustment 0.20 on M2-M3 and 0.05 above; 415 edges over at the first routes, none at the end"
 route-004,63d875f,final_timing,42.9,0.0,4.6,0,0,60311,21578.1,"own SRAM clock buffers; HB cells for hold; ECO stage added 7 cells; 2,682 hold cells"
 release-1.0,b675f41,signoff,42.9,0.0,4.6,,0,60311,21578.1,"clean checkout; --release; SIGNOFF PASS, 31 checks; IR 1.48%; 87.3 mW"
+gds-001,6ac2561,gds,,,,,,,,"pin copy without time stamps; two merges of the 1.0 database give 65d19e40..."
