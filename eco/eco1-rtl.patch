@@ -1,6 +1,6 @@
 diff -ruN a/rtl/pse.sv b/rtl/pse.sv
---- a/rtl/pse.sv	2026-12-23 04:23:10.657132933 +0000
-+++ b/rtl/pse.sv	2026-12-23 04:23:16.709240556 +0000
+--- a/rtl/pse.sv
++++ b/rtl/pse.sv
 @@ -107,6 +107,7 @@
    logic [15:0]            lambda_pending;
    logic [15:0]            lambda_active;
@@ -28,8 +28,8 @@ diff -ruN a/rtl/pse.sv b/rtl/pse.sv
  
    // -------------------------------------------------------------------
 diff -ruN a/rtl/pse_apb.sv b/rtl/pse_apb.sv
---- a/rtl/pse_apb.sv	2026-12-23 04:23:10.657300677 +0000
-+++ b/rtl/pse_apb.sv	2026-12-23 04:23:16.709459646 +0000
+--- a/rtl/pse_apb.sv
++++ b/rtl/pse_apb.sv
 @@ -48,7 +48,7 @@
    localparam logic [11:0] ADDR_DEPENDENT_GAP_MIN = 12'h03C;
    localparam logic [11:0] ADDR_CYCLES            = 12'h040;
@@ -40,8 +40,8 @@ diff -ruN a/rtl/pse_apb.sv b/rtl/pse_apb.sv
    // -------------------------------------------------------------------
    // Local reset and synchronizers
 diff -ruN a/rtl/pse_cost.sv b/rtl/pse_cost.sv
---- a/rtl/pse_cost.sv	2026-12-23 04:23:10.657493658 +0000
-+++ b/rtl/pse_cost.sv	2026-12-23 04:23:16.708572115 +0000
+--- a/rtl/pse_cost.sv
++++ b/rtl/pse_cost.sv
 @@ -47,7 +47,10 @@
    output logic                  dec_valid,
    input  logic                  dec_ready,
@@ -77,8 +77,8 @@ diff -ruN a/rtl/pse_cost.sv b/rtl/pse_cost.sv
    assign decision_sent = dec_valid & dec_ready;
    assign queue_room    = (queue_count < 3'(QUEUE_DEPTH));
 diff -ruN a/rtl/pse_counters.sv b/rtl/pse_counters.sv
---- a/rtl/pse_counters.sv	2026-12-23 04:23:10.657550424 +0000
-+++ b/rtl/pse_counters.sv	2026-12-23 04:23:16.708929033 +0000
+--- a/rtl/pse_counters.sv
++++ b/rtl/pse_counters.sv
 @@ -22,6 +22,7 @@
    input  logic [15:0]                  lambda_active,
    output logic [5:0]                   errors,

@@ -64,7 +64,8 @@
       "+test=resets",
       "+test=backpressure",
       "+test=random +seed=11",
-      "+test=random +seed=12"
+      "+test=random +seed=12",
+      "+test=saturation"
     ]
   },
   "spec": "doc/interface.rst",
