@@ -134,8 +134,16 @@ eco1-views-commit: eco1-views
 eco1-timing: eco1
 	$(ECO1_MAKE) timing-figures
 
+# The whole block, and the quadrant of the change with its cells
+# highlighted
+ECO1_PICTURE_AREA = 95 0 195 85
 eco1-picture: eco1
 	$(ECO1_MAKE) final-picture
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(ECO1_DIR)/pse.final.def FLOW_PNG=$(ECO1_DIR)/pse.change.png \
+	FLOW_PNG_WIDTH=1200 FLOW_PNG_AREA="$(ECO1_PICTURE_AREA)" \
+		$(OPENROAD) -no_init -gui -exit flow_eco1/picture.tcl > $(ECO1_DIR)/logs/change_picture.log 2>&1
+	convert $(ECO1_DIR)/pse.change.png -resize 700x -colors 32 $(ECO1_DIR)/pse.change.small.png
+	@echo "eco1-picture: $(ECO1_DIR)/pse.final.small.png, $(ECO1_DIR)/pse.change.small.png"
 
 # ======================================================================
 # Sign-off

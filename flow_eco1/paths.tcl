@@ -29,12 +29,13 @@ set endpoints {
     {u_counters.decisions_count[20]$_DFFE_PP_/SI}
 }
 
+# Path slack comes in the units of the constraints (ps)
 proc slack_ps {pin delay} {
     set paths [find_timing_paths -to $pin -path_delay $delay]
     if {[llength $paths] == 0} {
         return "unconstrained"
     }
-    return [format "%.1f" [expr {[get_property [lindex $paths 0] slack] * 1e12}]]
+    return [format "%.1f" [get_property [lindex $paths 0] slack]]
 }
 
 set report [open $::env(TIMING_OUT) w]
