@@ -113,7 +113,7 @@ eco1: eco1-place
 # ======================================================================
 
 # The 1.0 rules, pointed at the change's database and folders
-ECO1_VARS = FLOW_DIR=$(ECO1_DIR) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(ECO1_DIR)/reports \
+ECO1_VARS = FLOW_DIR=$(ECO1_DIR) FLOW_RESULTS=$(FLOW_RESULTS) FLOW_REPORTS=$(ECO1_DIR)/reports FLOW_SDC=$(FLOW_SDC) \
             FLOW_LOGS=$(ECO1_DIR)/logs FINAL_RESULTS=$(ECO1_RESULTS) VIEWS_DIR=$(ECO1_DIR)/views \
             SCAN_DIR=$(ECO1_DIR)/scan HANDOFF_DIR=build/handoff-1.1 HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/pse_eco1
 ECO1_MAKE = $(MAKE) --no-print-directory $(ECO1_VARS)

@@ -19,3 +19,23 @@ pse,symbol_rate_per_lane_milli,499.667
 pse,synth_cells,52294
 pse,timed_endpoints,40198
 pse,wire_length_um,747235
+pse_eco1,bench_dependent_gap_cycles,2
+pse_eco1,bench_hit_latency_cycles,5
+pse_eco1,bench_lanes,3
+pse_eco1,bench_miss_latency_cycles,5
+pse_eco1,bench_search_rate_milli,320
+pse_eco1,bench_symbol_rate_milli,1499
+pse_eco1,cell_area_um2,8940.34
+pse_eco1,core_area_um2,32926.6
+pse_eco1,die_area_um2,38918.9
+pse_eco1,excepted_endpoints,1510
+pse_eco1,exceptions,20
+pse_eco1,hold_slack_ns,0.004604
+pse_eco1,max_delays_ns,1.111
+pse_eco1,period_ns,1.111
+pse_eco1,power_mw,87.2669
+pse_eco1,setup_slack_ns,0.042873
+pse_eco1,symbol_rate_per_lane_milli,499.667
+pse_eco1,synth_cells,52485
+pse_eco1,timed_endpoints,40202
+pse_eco1,wire_length_um,747690
