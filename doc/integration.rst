@@ -19,6 +19,8 @@ the specification (doc/spec.rst).
 
 Every figure below comes from run release-1.0, the release build and
 sign-off run recorded in runs/release-1.0.rst, unless another run is named.
+Release 1.1 changes two registers by an ECO on the same layout, and section
+11 gives what that changes for the chip.
 
 2 Hand-off views
 ================
@@ -377,3 +379,46 @@ Hold margin                    Hold at FF is met with +4.6 ps in mode ``func``. 
 SPEF corners                   ASAP7 has one set of extraction rules, so the three
                                SPEF files hold the same parasitics.
 =============================  ===================================================
+
+11 Release 1.1
+==============
+
+Release 1.1 is the 1.0 layout with one functional ECO (run eco1-001). Its
+hand-off folder is ``build/handoff-1.1/`` and its committed views are in
+``views_eco1/``. The changes that the chip sees are listed below.
+
+=====================  ==========================================================
+Item                   Change from 1.0
+=====================  ==========================================================
+Registers              ``STATUS`` bit 6 is the sticky ``SATURATED`` bit, cleared
+                       by a write of 1 to ``ERROR_CLEAR`` bit 6 and by a core
+                       reset. ``ID`` reads ``0x5053_0203`` (version 2). Software
+                       that reads bit 6 must first check the version, because a
+                       1.0 block reads it as 0 (interface specification,
+                       revision 1.1).
+Outline, pins, LEF     Unchanged. The LEF differs only in its header line
+                       that names the database.
+Liberty                Every arc within 0.22 ps of 1.0 at SS (``apb_prdata``
+                       clock-to-output) and within 0.06 ps at FF, from the new
+                       extraction. No port timing moved beyond that.
+SDC                    Budgets unchanged. The port delays now count from
+                       ``u_cost.base_cost[2][35]`` in place of
+                       ``g_lane[0].u_lane.in_row[2]``, the register now nearest
+                       the mean arrival of the port registers' clock.
+Clock                  One more ``clk`` sink (9,349 registers), on leaf
+                       ``clknet_leaf_225_clk``. The insertion figures of
+                       section 3.2 and the port-register spread are unchanged
+                       to 0.1 ps.
+Scan                   Chain 0 holds 493 flops, with ``u_counters.saturated``
+                       ahead of ``u_counters.decisions_count[20]``. Scan
+                       patterns of chain 0 must be generated again.
+Power and IR           87.27 mW at the workload, and 10.39 mV (1.48%) on VSS,
+                       as in 1.0.
+Timing                 Worst setup +42.9 ps at SS and worst hold +4.6 ps at FF,
+                       as in 1.0. The input-port hold class reads 0.03 ps less
+                       (+4.87 ps on ``ctxld_data``), because of the new
+                       reference register.
+=====================  ==========================================================
+
+The block's other figures and every other section of these notes hold for
+release 1.1 as written.
