@@ -297,6 +297,16 @@ saturating. Its cost is distortion plus lambda times rate plus, for a SPLIT
 branch, the winning costs of its child blocks, kept to 40 bits saturating.
 Lambda is 16 bits.
 
+From release 1.1 on, the cost unit reports every saturation of a cost. It
+flags the cycle in which it stores a clipped value: a lane's formed cost
+(bits 44:40 of the formed sum not zero), a split sum to which a winner is
+added (the carry out of the 40-bit add), or a total in the winner search
+(bit 40 of the registered sum). The core registers hold the OR of these
+flags in the sticky ``SATURATED`` bit of ``STATUS``, which a clear of
+``ERROR_CLEAR`` bit 6 or a core reset takes back, with a clip winning over a
+clear in the same cycle (interface specification, section 6.1). The change
+was made as an ECO on the routed 1.0 block (run eco1-001).
+
 A lambda written over APB goes into a pending register. It becomes the active
 lambda only between superblocks, after the level-0 decide with ``sb_end`` has
 formed its cost and before the first cost of the next superblock is formed.
