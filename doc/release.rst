@@ -10,10 +10,12 @@ Hitching-PSE release
 1 Contents
 ==========
 
-A release of the ``pse`` block is the folder ``build/handoff/``. Every
-layout view in it is written from one routed database, and its timing
-and IR reports come from the sign-off run that judged that database. The
-files are listed below.
+A release of the ``pse`` block is a hand-off folder. Every layout view in
+it is written from one routed database, and its timing and IR reports come
+from the sign-off run that judged that database. Release 1.1 is the folder
+``build/handoff-1.1/``, written from the database of the 1.1 ECO (section
+6). Release 1.0 was ``build/handoff/``, written from the 1.0 database,
+which ``make`` still builds. The files are listed below.
 
 =================================  ===================================================
 File                               Description
@@ -44,9 +46,10 @@ File                               Description
                                    sign-off verdict
 =================================  ===================================================
 
-The LEF, Liberty and SDC files are also committed under ``views/``. The
-sign-off run compares them with the built ones, so a committed view
-that no longer matches the layout fails it. The layout flow's own timing
+The LEF, Liberty and SDC files of 1.0 are also committed under
+``views/``, and those of 1.1 under ``views_eco1/``. Each sign-off run
+compares its own with the built ones, so a committed view that no longer
+matches the layout fails it. The layout flow's own timing
 and IR estimates are not part of the release.
 
 2 Build
@@ -58,12 +61,16 @@ A release is built from a clean checkout with::
 
 This runs ``make signoff`` with the release bars of the sign-off command
 (``--release``, under which no item may stay open and the main figures
-must lie within 2% of the committed record ``runs/signoff.csv``). It then
-checks that the hand-off stops without a sign-off run
-(``make check-handoff-fault``), writes ``build/handoff/`` and copies its
-manifest to ``runs/release.manifest.txt``. A failed sign-off run or
-project check fails the target, but the folder is still written because
-its manifest carries the verdict.
+must lie within 2% of the committed record ``runs/signoff.csv``).
+``make signoff`` rebuilds the 1.0 block and the 1.1 ECO on it and runs the
+sign-off of both configurations (``signoff/pse.toml`` and
+``signoff/pse_eco1.toml``) with the project's checks on both layouts. The
+target then checks that the hand-off stops without a sign-off run
+(``make check-handoff-fault``), writes ``build/handoff-1.1/`` from the 1.1
+database and its sign-off run, and copies its manifest to
+``runs/release-1.1.manifest.txt``. A failed sign-off run or project check
+fails the target, but the folder is still written because its manifest
+carries the verdict.
 
 The sign-off command records figures only in a run of its own. After a
 change that moves them, ``make record`` runs the whole sign-off with
@@ -87,13 +94,20 @@ Variable             Default                             Meaning
 ``HANDOFF_DIR``      ``build/handoff``                   Hand-off folder
 ===================  ==================================  ==================================
 
+The release target writes the 1.1 folder by the same rule, with the
+database, views and sign-off run of the change (``ECO1_VARS`` in
+``flow_eco1/eco1.mk``, whose ``HANDOFF_DIR`` is ``build/handoff-1.1`` and
+``HANDOFF_SIGNOFF`` ``build/signoff/pse_eco1``).
+
 After a new final layout the committed views are renewed with
 ``make views-commit``, which builds the views and copies them over
-``views/`` for a commit of their own.
+``views/`` for a commit of their own, and ``make eco1-views-commit`` does
+the same for ``views_eco1/``.
 
 Release 1.0 was built by ``make release`` from a clean checkout of commit
 ``b675f41`` (run release-1.0), and passed: ``SIGNOFF PASS pse, release:
-31 passed; not applicable: frozen, antenna, levels``.
+31 passed; not applicable: frozen, antenna, levels``. From commit
+``6ac2561`` on, the same target writes the 1.1 hand-off instead.
 
 3 Manifest
 ==========
@@ -111,7 +125,7 @@ its SHA-256 and its path in the folder.
 ===========
 
 The checksums of release 1.0 are in the manifest committed at
-``runs/release.manifest.txt``, which names commit ``b675f41``, the
+``runs/release-1.0.manifest.txt``, which names commit ``b675f41``, the
 sign-off run's verdict and the size and SHA-256 of each of the 30 files.
 The main ones are listed below.
 
@@ -127,6 +141,22 @@ File                 SHA-256
 ``pse.fast.lib``     ``82874e783fa38ea8db157e81948d7a6960222f17dbeaeb9a93131d71f020be2c``
 ``pse.typical.lib``  ``f3bc88eee3510e11f6ce73eba749b7dfffcd1dc09ff3a669b9527a4161ee1d21``
 ===================  ====================================================================
+
+The GDS of the manifest (``080a92fc...``) cannot be made again. The step
+that copies the pins onto drawn metal wrote the time of each call into the
+GDS, so every build gave another checksum from the same database. From
+commit ``6ac2561`` on, that step writes no time stamps. Two merges of the
+1.0 database then gave one GDS, whose checksum is the reproducible one of
+release 1.0 (run gds-001):
+
+===================  ====================================================================
+File                 SHA-256
+===================  ====================================================================
+``pse.gds``          ``65d19e40e179e63fe10c63758be9d79195f58b4653c95b3c9a89529bd196153c``
+===================  ====================================================================
+
+Its layout equals that of the recorded GDS: only the time stamps in the
+library and structure headers differ.
 
 5 Known limits
 ==============
@@ -149,10 +179,72 @@ The SDC files come from the SS session. Their port delays count from a
 register clock pin near the mean clock arrival (``-reference_pin``),
 which another corner can choose differently.
 
-Every ``make final`` merges the GDS again, and the GDS holds the time it
-was written, so its checksum changes with each call even from the same
-database. ``make handoff`` should therefore follow the sign-off run with
-no layout step in between.
+The GDS is written without time stamps, so a database always gives the
+same GDS and checksum.
 
 The IR results hold only for feeds at the bump sites given in the
 integration notes (section 7).
+
+6 Release 1.1
+=============
+
+Release 1.1 adds the ``SATURATED`` status bit and ID version 2 (interface
+specification, revision 1.1) as a functional ECO on the routed 1.0
+database (run eco1-001). Its sign-off configuration is
+``signoff/pse_eco1.toml``, which includes the locked limits unchanged,
+reads the patched RTL and bench through ``flow_eco1/design.json``, and
+judges the change against the 1.0 DEF with ``[frozen]`` and the goals of
+the change (no cell moved, one removed, at most 40 added and 120 nets
+rerouted).
+
+The ECO is made by ``make eco1`` in the stages below, each of which saves
+its database. The patched sources come from ``eco/`` by
+``make eco1-sources``.
+
+=====================  ===========================  ===============================================
+Stage                  Script                       Result
+=====================  ===========================  ===============================================
+Patched sources        ``flow_eco1/sources.sh``     ``build/eco1/src``, with its design description
+Synthesis              ``tools/synth.tcl``          ``build/eco1/synth/pse.synth.v``, the reference
+                                                    of the ``equiv`` check
+Logic difference       ``tools/logic_diff.py``      ``build/eco1/diff/diff.txt``
+Netlist change         ``flow_eco1/patch.tcl``,     ``eco1_change/1_place.odb``, then
+                       ``flow_eco1/place.tcl``      ``2_grt.odb`` after incremental global routing
+Detailed routing       ``flow_eco1/route.tcl``      ``eco1_change/3_route.odb``
+Repair                 ``flow/eco.tcl``             ``eco1/5_route.odb``
+Fill, report, GDS      the flow's finish stage      ``eco1/6_final.odb`` and its GDS
+=====================  ===========================  ===============================================
+
+Release 1.1 was built by ``make release`` from a clean checkout of commit
+``2a6aa67`` (run release-1.1) and passed: ``SIGNOFF PASS pse: 31 passed;
+not applicable: frozen, antenna, levels`` for 1.0 and ``SIGNOFF PASS
+pse_eco1, release: 32 passed; not applicable: antenna, levels`` for 1.1.
+Its manifest is committed at ``runs/release-1.1.manifest.txt``, which
+names the commit, the verdict and the size and SHA-256 of each of the 30
+files. The main ones are listed below.
+
+===================  ====================================================================
+File                 SHA-256
+===================  ====================================================================
+``pse.odb``          ``9bbd9fd6b88d251ad6b07aa6552d90aa709a6164bc9e3825db84737d134e4b9f``
+``pse.def``          ``21ddd6d934842a3367a7eaac4239a9fb27446b1b338881c3afd665fc94756fc8``
+``pse.gds``          ``63338d69d490d71bf7678e7971aae5de68717a0d422e04da666ecfb624149eca``
+``pse.v``            ``7d625e37fdb7039b129119905b509c77d28b4ddf832719df279c6c83af16b629``
+``pse.lef``          ``af7ea5ff738af5c632619356b94bb061dd68afd1e85b8095b55684fbacd4f653``
+``pse.slow.lib``     ``e4b1b64d11b240ce3b23f8624c26695d32c9bfb178eda6360d3d03998384b54d``
+``pse.fast.lib``     ``f77bf9e69d951196cc3eb1010900c0707611df4fc8ab707689e3f0d1b9f6a494``
+``pse.typical.lib``  ``79e47414047aa3fde1d26e0c52fdd3a0ab666105998412ec2d279028327b4243``
+===================  ====================================================================
+
+The GDS is written without time stamps, so a build of the same checkout
+gives these checksums again.
+
+The known limits of section 5 hold for 1.1 too. Besides them, the
+top-level testbench checks the cycle of a clip against the cycle of a
+clear through the ports only at one locked phase of ``pclk`` to ``clk``,
+under two stated assumptions, and the unit testbench of the core registers
+checks it on the module's pins (tb/README.rst). A clip of a branch that a
+decide closes before its end record is not tested, because the RTL forms
+no cost for it. The 1.0 netlist's scan patterns do not fit chain 0 of
+1.1, which is one flop longer.
+

@@ -49,4 +49,7 @@ time fields of every library and structure header set to zero they are
 equal byte for byte (2,814 bytes differed, all in those fields). The
 release's GDS ``080a92fc...`` is therefore the layout of ``65d19e40...``
 with other time stamps, which cannot be made again. ``make`` on the same
-checkout now gives ``65d19e40...`` for ``build/flow/pse.final.gds``.
+checkout now gives ``65d19e40...`` for ``build/flow/pse.final.gds``, and
+the release run of 1.1 (run release-1.1, a clean checkout of commit
+``2a6aa67`` with an empty build folder) gave the same GDS and the 1.0 DEF
+``0b8e6090...`` again.
