@@ -162,3 +162,4 @@ release:
 
 record:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
+-include pse4/pse4.mk

@@ -1,0 +1,13 @@
+# ----------------------------------------------------------------------
+# config.mk  Layout flow settings of pse4
+# ----------------------------------------------------------------------
+
+# The 1.0 settings, with the build folder, netlist and constraints of
+# pse4. The outline follows from its own netlist (flow/outline.tcl).
+PSE4_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export WORK_HOME           ?= $(PSE4_ROOT)/build/pse4/flow
+export SYNTH_NETLIST_FILES ?= $(PSE4_ROOT)/build/pse4/synth/pse.synth.v
+export SDC_FILE            ?= $(PSE4_ROOT)/build/pse4/constraints/func.sdc
+
+include $(PSE4_ROOT)/flow/config.mk
