@@ -155,3 +155,49 @@ in the specification.
 
 A third candidate slot per beat was proposed. The record flags of R1 remove
 the need for it.
+
+4 Review of the four-lane derivative
+====================================
+
+The derivative ``pse4`` (specification, section 12) was reviewed once before
+its RTL was changed, from its plan and the three-lane block's run records
+and RTL, across ordinary operation, limits and mode changes, and budgets.
+Limits, errors and mode changes at four lanes showed nothing beyond R10. The
+four findings, their fixes and the test or run that covers each are listed
+below.
+
+====  ==========================================  ========  ======================================  ============================
+ID    Failing case                                Severity  Fix                                     Covered by
+====  ==========================================  ========  ======================================  ============================
+R15   1.0 reached no global-route overflow only   high      Global routing of the first four-lane   Run pse4-place-001, wiring
+      with a fifth of M2 and M3 held back, and              placement, with the nets that cross     counts before and after,
+      the west face of B8 was near detailed                 B8's face and the area under B0         and the cell count of the
+      routing's capacity. At four lanes the lane            counted; lane placement and any guides  banks (run pse4-synth-001)
+      write nets to each bank grow from 384 to              follow from the counts. B0's lane write
+      512 and the read-mux inputs from 3,456 to             port is tied off (12.4).
+      4,608, and B0 still takes every lane's
+      write data under the most congested area.
+R16   Two slots carry exactly what four lanes     medium    An end record is taken from either      Workload run,
+      consume. With an opening or an end alone              slot, an opening shares its beat with   ``symbol_rate_milli`` with
+      in its beat, warm-row traffic that changes            a plain record, and a lane takes its    branch changes at a stated
+      branch every 100 records reaches about                next branch once the previous end is    length, and a directed case
+      1,961 symbols per 1,000 cycles, and an                routed (12.3).                          of back-to-back branch
+      opening that waits for a lane stalls every                                                    changes on all four lanes
+      lane behind it.
+R17   The cost unit came in at three times its    medium    The worst-case rate of branch closes    Cells per unit of run
+      estimate, mostly in one lambda multiplier             is derived. A shared multiplier serves  pse4-synth-001, hold cells
+      per lane, although a branch forms its cost            the sustained rate but delays a decide  by endpoint class of run
+      once, at its end.                                     after closes that come together, so     pse4-route-001
+                                                            the four stay (12.5).
+R18   The stage budgets left out the launching    medium    The budgets are corrected to about      Worst path of each stage at
+      flop's clock-to-output, about 65 ps at SS.            0.94 ns between registers and 0.91 ns   the first placement, run
+      The adaptation loop is already 1.0's                  into the SRAM inputs (9.3), and the     pse4-place-001
+      worst path, and the fourth lane adds load             first placement is judged stage by
+      and wire to stages L, Q and W.                        stage.
+====  ==========================================  ========  ======================================  ============================
+
+Keeping the cell ceiling of ``pse4`` at 100,000 was proposed and not taken.
+The ceiling is a sanity bound at twice the level's own estimate, because
+synthesis settings alone move the count by half. Hold and clock-tree cells
+are held instead by the project's own bar by endpoint class (fewer than
+4,000 hold cells).

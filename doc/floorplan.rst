@@ -20,26 +20,31 @@ its width a whole number of 0.054 um sites, so the core height h follows from
 and is rounded to the nearest row. The die width is then 1.2 times the die
 height. ``flow/outline.tcl`` makes this computation on the synthesized
 netlist, with the cell sizes of the LEF views, and writes the die and core
-boxes for the flow. At RTL freeze the two boxes are written into
-``flow/config.mk`` and stay fixed.
+boxes for the flow. Since RTL freeze the netlist no longer changes, so the
+boxes come out the same in every build, and the locked limits hold the die
+area to them.
 
-The outline of the current netlist is derived below.
+The outline of release 1.0, fixed at its RTL freeze (commit ``93e1854``), is
+derived below from the netlist of that RTL at three lanes.
 
 =================================  ===============================================
 Item                               Value
 =================================  ===============================================
-Synthesized cells                  59,202 cells, 8,380.4 um2
+Synthesized cells                  52,312 cells, 7,516.8 um2
 Macros                             18 x 16.72 x 42.0 um = 12,640.3 um2
-Core at 53%                        (8,380.4 + 12,640.3) um2 / 0.53 = 39,662 um2
-Core                               218.484 x 181.710 um (673 rows)
-Die                                220.644 x 183.870 um, 1.2000:1
+Core at 53%                        (7,516.8 + 12,640.3) um2 / 0.53 = 38,032 um2
+Core                               213.948 x 177.930 um (659 rows)
+Die                                216.108 x 180.090 um, 1.2000:1, 38,918.9 um2
 Starting utilization               52.95%
 =================================  ===============================================
 
 Of the core, the macros take 12,640 um2, the nine pin channels 3,780 um2 and
-the keep-out 625 um2. The cells therefore start at 37% of the rows that
+the keep-out 625 um2. The cells therefore start at 36% of the rows that
 remain, which leaves room for the buffers of the read paths, the scan swap and
-the clock tree.
+the clock tree. The first outline, from the four-lane first synthesis of
+59,202 cells, was 220.644 x 183.870 um, and it was not kept once ``LANES``
+was set to 3. The outline of the four-lane derivative ``pse4`` is derived in
+section 7.
 
 2 Macros
 ========

@@ -477,26 +477,29 @@ monitors measure these figures.
 --------------------
 
 The clock period at SS is 1,111 ps. When 33 ps of setup uncertainty, the
-flop setup and the 5% OCV on the path are taken off, about 1.0 ns remains
-for logic and wire in a stage between flops. The SRAM's clock-to-output is 218 ps and its
-input setup 50 ps in its typical-only view, and 240 ps and 55 ps with the 10%
-derate. The SRAM figures are estimates, because no SS view of the macro
-exists. The budget of each pipeline stage follows below.
+launching flop's clock-to-output (about 65 ps for ``SDFHx1``), the capturing
+flop's setup (about 25 ps) and the 5% OCV on the path are taken off, about
+0.94 ns remains for logic and wire in a stage between flops, and about
+0.91 ns in a stage into the SRAM inputs. The first issue of this table gave
+1.0 ns and 0.95 ns, without the clock-to-output. The SRAM's clock-to-output
+is 218 ps and its input setup 50 ps in its typical-only view, and 240 ps and
+55 ps with the 10% derate. The SRAM figures are estimates, because no SS
+view of the macro exists. The budget of each pipeline stage follows below.
 
 =====  ======================  ====================  ===========  ================================
 Stage  Path                    Fixed part            Logic and    Main contents
                                                      wire
 =====  ======================  ====================  ===========  ================================
-L      input register to       none                  1.0 ns       8-bit row fanned out to eight
+L      input register to       flop clock-to-output  0.94 ns      8-bit row fanned out to eight
        request register                                           256:1 selects, 9-way priority
-Q      request register to     SRAM setup 55 ps      0.95 ns      Bank arbiter, 136-bit port mux,
+Q      request register to     SRAM setup 55 ps      0.91 ns      Bank arbiter, 136-bit port mux,
        macro inputs            (estimate)            (estimate)   up to 150 um of wire
 R      macro outputs to read   SRAM clock-to-output  0.76 ns      Up to 200 um of wire, 9:1 mux
        register                240 ps (estimate)     (estimate)   of 128 bits
-A      read, forward or        none                  1.0 ns       Eight 15-bit update slices and
+A      read, forward or        flop clock-to-output  0.94 ns      Eight 15-bit update slices and
        write-hold register                                        the counter
        to forward register
-W      write request register  SRAM setup 55 ps      0.95 ns      Bank arbiter, 136-bit port mux,
+W      write request register  SRAM setup 55 ps      0.91 ns      Bank arbiter, 136-bit port mux,
        to macro inputs         (estimate)            (estimate)   up to 150 um of wire
 =====  ======================  ====================  ===========  ================================
 
@@ -705,3 +708,158 @@ The latencies are read from the monitor counters over APB and cross-checked
 against the port timing of decisions. Utilization, skew at the port
 registers, the SLVT share, the keep-out, the pin edges, the chain lengths and
 the absence of ``fakeram_256x128`` are measured by the project's own scripts.
+
+12 Four-lane derivative pse4
+============================
+
+12.1 Differences from release 1.1
+---------------------------------
+
+``pse4`` is the 1.1 block at ``LANES`` = 4. It retires two single-row
+symbols per cycle, and ``ID`` reads 0x5053_0204 (version 2, four lanes).
+``SLOTS`` stays 2, so the candidate, decision, context and APB ports are
+those of 1.0. The lane pipeline, the latencies (section 9.2) and the bank
+protocol are unchanged, and the memories are the same nine address-shared
+pairs. The differences are listed below.
+
+==========================  ============================  ============================
+Item                        Release 1.1                   ``pse4``
+==========================  ============================  ============================
+Lanes                       3                             4
+Symbols per 1,000 cycles    at least 1,494 (498 a lane)   at least 1,992 (498 a lane)
+Scan chains ``S``           20 (chain 19 on ``pclk``)     22 (chain 21 on ``pclk``)
+Synthesized cells           52,312                        66,532 (run pse4-synth-001)
+Flops                       9,422                         11,161
+Outline                     216.108 x 180.090 um          from its own netlist, fixed
+                                                          at its RTL freeze
+Dispatch                    opening and ends alone        section 12.3
+                            in slot 0
+Bank B0 lane write port     connected                     tied off (section 12.4)
+==========================  ============================  ============================
+
+The chain count follows from the first synthesis. Of the 11,161 flops, 70
+are on ``pclk`` and form chain 21. The other 11,091 fill 21 chains of at
+most about 530 flops, below the planned 560 and the limit of 600.
+
+The sources of ``pse4`` are the 1.0 sources with the 1.1 patches and the
+patches of ``pse4`` applied to a copy, so that one RTL serves all three.
+Each patch and its reason is listed below.
+
+==============================  =============================================================
+Patch                           Change and reason
+==============================  =============================================================
+``pse4/pse4-lanes.patch``       ``LANES`` = 4 and ``SCAN_CHAINS`` = 22 (section 11 of the
+                                plan, chain count from the first synthesis)
+``pse4/pse4-bank0.patch``       Lane write port of B0 tied off (review finding R15)
+``pse4/pse4-dispatch.patch``    Beat pairing, lane handover and the version manager's held
+                                open (review finding R16)
+==============================  =============================================================
+
+12.2 Size
+---------
+
+The first synthesis of the 1.1 RTL at four lanes gave 65,576 cells and
+10,701 flops, against the plan's 63,000 cells. With the patches of ``pse4``
+it gives 66,532 cells and 11,161 flops. The cells by unit are given below
+(run pse4-synth-001).
+
+================  ========  ========  ==============  ============  ==========
+Unit              1.1       Plan at   ``pse4``,       ``pse4``      Flops of
+                  cells     4 lanes   first           with its      ``pse4``
+                                      synthesis       patches
+================  ========  ========  ==============  ============  ==========
+Dispatch          4,390     7,000     5,823           5,374         1,938
+Lanes             15,464    18,000    20,707          22,184        3,260
+Version manager   13,997    16,000    16,443          15,888        2,740
+Banks (9)         2,834     5,000     2,966           2,737         0
+Cost unit         10,583    3,000     14,063          14,484        2,300
+Context, APB,     2,891     3,000     2,923           2,929         917
+counters
+Top level         2,153               2,651           2,936         6
+Total             52,312    52,000    65,576          66,532        11,161
+================  ========  ========  ==============  ============  ==========
+
+The plan's figures are the unit estimates of section 9.4 without the 5,000
+buffers and clock cells that it adds after placement. The lanes grow by
+the generation and bank that each operation now carries and by the closing
+sums of section 12.3. The cost unit is near five times its estimate, mostly
+in its four lambda multipliers (section 12.5).
+
+12.3 Dispatch at four lanes
+---------------------------
+
+Two slots a cycle carry exactly what four lanes consume, so a beat that
+carries one record loses rate for good. At three lanes the port had a third
+to spare. In ``pse4`` a record that opens or ends a branch therefore shares
+its beat, and a lane takes its next branch as soon as the previous one has
+been routed to it. Records are still processed in stream order, and the
+rules of the interface specification (section 3.4) are unchanged.
+
+The record in slot 0 is handled with every rule. The record in slot 1 is
+taken in the same beat when slot 0 was taken and does not decide, and slot 1
+holds one of the following:
+
+* a record of an open branch, plain or an end without ``split`` or
+  ``decide``, whose branch slot 0 did not end, with room in its lane's
+  queue;
+* a record that opens a branch, when slot 0 neither opens a branch nor
+  ends one with ``split``, and the opening can be taken at once: a free lane
+  with room in its queue, a free pool bank, the parent closed, fewer than
+  ``LANES`` branches open and fewer than 8 undecided, and no opening in the
+  cycle before.
+
+Otherwise slot 1 waits and is handled as slot 0 in the next cycle, with
+every rule. A record that breaks a rule in slot 1 is therefore dropped one
+cycle later, with the same error bit. At most one branch opens per beat
+and at most one every two cycles.
+
+A lane is free for a new branch once the end of its branch has been routed
+into its queue, so the new branch's records queue behind the old ones. The
+version manager holds the new branch's view and trial bank until the
+branch's first record enters the lane's input register, and changes the
+lane's view at that edge. Every lookup of the old branch has been made by
+then, because a record enters only when the one before it has left stage
+L. Each operation carries its trial bank and a one-bit branch generation
+through the pipeline, so the old branch's writes and its close still go to
+its own bank. The rate and distortion sums move to closing registers when
+the new branch starts, and the symbol rates still in flight are added to
+the sums of their own generation. A lane holds the first record of a third
+branch until the oldest one has closed, which a branch of one record can
+cause. A lane takes no second open while its last open has not reached its
+input register.
+
+12.4 Bank B0
+------------
+
+No lane ever writes B0 (section 4.1), but in 1.0 its port took every lane's
+write request and data, and synthesis kept a lane write mux in front of it.
+``pse4`` ties that port off. The nine banks then synthesize to 2,737 cells
+instead of 2,966. Release 1.0 keeps the port, since it costs area but
+changes no function, and 1.0 is released.
+
+12.5 Lambda multipliers
+-----------------------
+
+A branch forms its cost once, at its close. Every branch needs one opening,
+and dispatch opens at most one branch every two cycles, so the sustained
+rate of branch closes is at most one every two cycles, which one pipelined
+multiplier of one product a cycle would serve. The closes do not come
+evenly, however. Four lanes can close in the same cycle, since each lane
+closes four stages behind its last record and the lanes' queues let their
+last records enter together. The decide that follows waits for the last of
+those costs, and a shared multiplier would form it up to three cycles
+later than four multipliers do. That lowers the decision rate of blocks
+whose candidates end together, so ``pse4`` keeps one multiplier for each
+lane. The cost unit is the largest unit above its estimate (section 12.2).
+
+12.6 The pool at four lanes
+---------------------------
+
+The pool limit of section 5 stays. Four SPLIT ancestors and four candidates
+fill the eight pool banks at the 8x8 level, so at the two deepest levels the
+fourth lane adds little, and the rate of a depth-first workload is reported
+beside the warm-row rate as a figure of its own, not as a target. Every
+decide also drains the lanes, and with eight pool banks a decide follows at
+most eight branches. The warm-row rate is therefore measured on a window
+whose branch changes need no decide, and sustained traffic with a decide
+every eight branches is reported as a figure of its own (tb/README.rst).
