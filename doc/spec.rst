@@ -728,7 +728,7 @@ Item                        Release 1.1                   ``pse4``
 Lanes                       3                             4
 Symbols per 1,000 cycles    at least 1,494 (498 a lane)   at least 1,992 (498 a lane)
 Scan chains ``S``           20 (chain 19 on ``pclk``)     22 (chain 21 on ``pclk``)
-Synthesized cells           52,312                        66,532 (run pse4-synth-001)
+Synthesized cells           52,312                        66,709 (run pse4-synth-001)
 Flops                       9,422                         11,161
 Outline                     216.108 x 180.090 um          from its own netlist, fixed
                                                           at its RTL freeze
@@ -760,7 +760,7 @@ Patch                           Change and reason
 
 The first synthesis of the 1.1 RTL at four lanes gave 65,576 cells and
 10,701 flops, against the plan's 63,000 cells. With the patches of ``pse4``
-it gives 66,532 cells and 11,161 flops. The cells by unit are given below
+it gives 66,709 cells and 11,161 flops. The cells by unit are given below
 (run pse4-synth-001).
 
 ================  ========  ========  ==============  ============  ==========
@@ -768,15 +768,15 @@ Unit              1.1       Plan at   ``pse4``,       ``pse4``      Flops of
                   cells     4 lanes   first           with its      ``pse4``
                                       synthesis       patches
 ================  ========  ========  ==============  ============  ==========
-Dispatch          4,390     7,000     5,823           5,374         1,938
-Lanes             15,464    18,000    20,707          22,184        3,260
-Version manager   13,997    16,000    16,443          15,888        2,740
-Banks (9)         2,834     5,000     2,966           2,737         0
-Cost unit         10,583    3,000     14,063          14,484        2,300
-Context, APB,     2,891     3,000     2,923           2,929         917
+Dispatch          4,390     7,000     5,823           5,315         1,938
+Lanes             15,464    18,000    20,707          22,276        3,260
+Version manager   13,997    16,000    16,443          15,914        2,740
+Banks (9)         2,834     5,000     2,966           2,746         0
+Cost unit         10,583    3,000     14,063          14,527        2,300
+Context, APB,     2,891     3,000     2,923           2,933         917
 counters
-Top level         2,153               2,651           2,936         6
-Total             52,312    52,000    65,576          66,532        11,161
+Top level         2,153               2,651           2,998         6
+Total             52,312    52,000    65,576          66,709        11,161
 ================  ========  ========  ==============  ============  ==========
 
 The plan's figures are the unit estimates of section 9.4 without the 5,000
@@ -833,7 +833,7 @@ input register.
 
 No lane ever writes B0 (section 4.1), but in 1.0 its port took every lane's
 write request and data, and synthesis kept a lane write mux in front of it.
-``pse4`` ties that port off. The nine banks then synthesize to 2,737 cells
+``pse4`` ties that port off. The nine banks then synthesize to 2,746 cells
 instead of 2,966. Release 1.0 keeps the port, since it costs area but
 changes no function, and 1.0 is released.
 

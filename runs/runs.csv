@@ -22,3 +22,4 @@ release-1.0,b675f41,signoff,42.9,0.0,4.6,,0,60311,21578.1,"clean checkout; --rel
 gds-001,6ac2561,gds,,,,,,,,"pin copy without time stamps; two merges of the 1.0 database give 65d19e40..."
 eco1-001,ff258a0,eco1_final,42.9,0.0,4.6,,0,60335,21580.7,"1.1 ECO on the 1.0 database; 25 cells added, 1 replaced, 0 moved, 72 nets rerouted; repair added none; SIGNOFF PASS pse_eco1, 31 checks"
 release-1.1,2a6aa67,signoff,42.9,0.0,4.6,,0,60335,21580.7,"clean checkout; --release; SIGNOFF PASS pse (31 checks) and pse_eco1 (32 checks, frozen applied); IR 1.48%; 87.3 mW"
+pse4-synth-001,7b6cded,synthesis,-65.7,-4403.1,,,,66709,21801.7,"LANES 4 with the pse4 patches; 11161 flops; SLVT 2.7%; first synthesis without patches 65576 cells, -32.0 ps"
