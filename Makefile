@@ -127,18 +127,22 @@ bench:
 SIGNOFF     = signoff run signoff/pse.toml -j $(THREADS)
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci ci-function ci-early
+.PHONY: ci ci-function ci-early ci-pse4
 
 # Function checks on the sources, the flow through placement, its netlist
 # proved against the RTL, the early constraint run and the layout targets,
-# then the function checks of the 1.1 patched sources
-ci: ci-function place equivalence ci-early check-layout ci-eco1
+# then the function checks of the 1.1 patched sources and of pse4 with its
+# synthesis count
+ci: ci-function place equivalence ci-early check-layout ci-eco1 ci-pse4
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
 
 ci-early: place
 	$(SIGNOFF) --early build/flow/pse.placed.def --out $(SIGNOFF_OUT)/early
+
+ci-pse4: pse4-synth
+	signoff run signoff/pse4.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/pse4-function
 
 # ======================================================================
 # Release
@@ -163,3 +167,4 @@ release:
 record:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
 -include pse4/pse4.mk
+-include pse4/analysis.mk
