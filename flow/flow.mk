@@ -8,8 +8,10 @@ FLOW_DIR      = build/flow
 FLOW_RESULTS  = $(FLOW_DIR)/results/asap7/pse/base
 FLOW_REPORTS  = $(FLOW_DIR)/reports/asap7/pse/base
 FLOW_LOGS     = $(FLOW_DIR)/logs/asap7/pse/base
+FLOW_CONFIG  ?= flow/config.mk
 FLOW_NETLIST ?= build/synth/pse.synth.v
-FUNC_SDC      = constraints/func.sdc
+MODE_SDC_DIR ?= constraints
+FUNC_SDC      = $(MODE_SDC_DIR)/func.sdc
 FLOW_SDC     ?= $(FLOW_DIR)/flow.sdc
 FLOW_CORES   ?= 8
 OPENROAD     ?= openroad
@@ -29,7 +31,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* DFFLQ* ICG* \
                 DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL
 
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	DESIGN_CONFIG=$(abspath flow/config.mk) \
+	DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
 	SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) \
 	SDC_FILE=$(abspath $(FLOW_SDC)) \
 	OPENROAD_EXE=$(shell command -v $(PNR_EXE)) \
@@ -124,7 +126,7 @@ $(ECO_DIR)/route.spef: $(ECO_DIR)/route.def flow/extract.tcl
 	$(call extract_run,$<,$@)
 
 # A new result removes the final stages built from the old one
-$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(ECO_DIR)/route.spef flow/eco.tcl flow/config.mk
+$(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(ECO_DIR)/route.spef flow/eco.tcl $(FLOW_CONFIG)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	rm -f $(ECO_RESULTS)/6_* $(ECO_LOGS)/6_*
 	ECO_SPEF=$(abspath $(ECO_DIR)/route.spef) ECO_RESULTS=$(abspath $(ECO_RESULTS)) \
@@ -158,7 +160,7 @@ $(TIMING_DIR)/pse.spef: $(FLOW_DIR)/pse.final.def flow/extract.tcl
 $(TIMING_DIR)/%.figures: $(TIMING_DIR)/pse.spef flow/final_timing.tcl
 	TIMING_MODE=$(word 1,$(subst ., ,$*)) TIMING_CORNER=$(word 2,$(subst ., ,$*)) TIMING_OUT=$(TIMING_DIR)/$* \
 	TIMING_LIBS="$(call timing_libs,$(call view_tag,$(word 2,$(subst ., ,$*))))" TIMING_LEFS="$(TIMING_LEFS)" \
-	TIMING_DEF=$(FLOW_DIR)/pse.final.def TIMING_SDC=constraints/$(word 1,$(subst ., ,$*)).sdc \
+	TIMING_DEF=$(FLOW_DIR)/pse.final.def TIMING_SDC=$(MODE_SDC_DIR)/$(word 1,$(subst ., ,$*)).sdc \
 	TIMING_SPEF=$(TIMING_DIR)/pse.spef \
 		$(OPENROAD) -exit -no_init flow/final_timing.tcl > $(TIMING_DIR)/$*.log 2>&1 \
 		|| { tail -5 $(TIMING_DIR)/$*.log; exit 1; }
@@ -175,7 +177,7 @@ HOLD_REPORT_MARGIN ?= 25
 hold-report: final
 	HOLD_ODB=../$(notdir $(FINAL_RESULTS))/6_final.odb HOLD_ODB_SDC=../$(notdir $(FINAL_RESULTS))/6_final.sdc \
 	HOLD_MARGIN_PS=$(HOLD_REPORT_MARGIN) HOLD_REPORT=$(abspath $(FLOW_DIR))/hold_report.txt \
-	HOLD_MODES="func=$(abspath constraints/func.sdc) shift=$(abspath constraints/shift.sdc)" \
+	HOLD_MODES="func=$(abspath $(MODE_SDC_DIR)/func.sdc) shift=$(abspath $(MODE_SDC_DIR)/shift.sdc)" \
 		$(FLOW_MAKE) run RUN_SCRIPT=$(abspath flow/hold_report.tcl) RUN_LOG_NAME_STEM=hold_report \
 		> $(FLOW_DIR)/hold_report.log 2>&1 || { tail -20 $(FLOW_DIR)/hold_report.log; exit 1; }
 	@cat $(FLOW_DIR)/hold_report.txt
@@ -263,8 +265,9 @@ ir-final: power-sources
 	done
 
 # Feed points of the bumps, for sign-off's power sources
+POWER_SOURCES ?= flow/power_sources.toml
 power-sources: $(FLOW_RESULTS)/2_floorplan.odb
-	FLOW_ODB=$< FLOW_SOURCES=flow/power_sources.toml FLOW_IR_DIR=$(FLOW_DIR)/ir \
+	FLOW_ODB=$< FLOW_SOURCES=$(POWER_SOURCES) FLOW_IR_DIR=$(FLOW_DIR)/ir \
 		$(PNR_EXE) -exit -no_init \
 		flow/power_sources.tcl > $(FLOW_LOGS)/power_sources.log 2>&1
 	@tail -2 $(FLOW_LOGS)/power_sources.log
@@ -330,7 +333,7 @@ views-commit: views
 	@git status --short views/
 
 # The constraints without the driving cell of the ports
-$(VIEWS_DIR)/nodrive.%.sdc: constraints/%.sdc
+$(VIEWS_DIR)/nodrive.%.sdc: $(MODE_SDC_DIR)/%.sdc
 	mkdir -p $(VIEWS_DIR)
 	grep -v '^set_driving_cell' $< > $@
 

@@ -11,3 +11,10 @@ export SYNTH_NETLIST_FILES ?= $(PSE4_ROOT)/build/pse4/synth/pse.synth.v
 export SDC_FILE            ?= $(PSE4_ROOT)/build/pse4/constraints/func.sdc
 
 include $(PSE4_ROOT)/flow/config.mk
+
+# ======================================================================
+# Stage dependencies
+# ======================================================================
+
+# A change here redoes the flow from the outline
+$(PSE_RESULTS)/1_synth.odb: $(PSE4_ROOT)/pse4/config.mk

@@ -52,3 +52,122 @@ PSE4_SYNTH = $(PSE4_DIR)/synth/pse.synth.v
 pse4-synth: pse4-constraints
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(PSE4_DESIGN) SYNTH_DIR=$(PSE4_DIR)/synth \
 	    SYNTH_SDC=$(PSE4_SDC_DIR)/func.sdc
+
+# ======================================================================
+# Layout
+# ======================================================================
+
+# The 1.0 rules run in a sub-make pointed at pse4's netlist, constraints,
+# settings and folders. The layout check reads its settings from one
+# file, with the outline of pse4's own netlist ahead of the flow's.
+PSE4_FLOW     = $(PSE4_DIR)/flow
+PSE4_BASE     = $(PSE4_FLOW)/results/asap7/pse/base
+PSE4_CORES    = 8
+PSE4_SETTINGS = $(PSE4_FLOW)/settings.mk
+
+PSE4_VARS = FLOW_CONFIG=pse4/config.mk FLOW_DIR=$(PSE4_FLOW) FLOW_NETLIST=$(PSE4_SYNTH) \
+            MODE_SDC_DIR=$(PSE4_SDC_DIR) FLOW_CORES=$(PSE4_CORES) POWER_SOURCES=pse4/power_sources.toml \
+            DESIGN_JSON=$(PSE4_DESIGN) SYNTH_DIR=$(PSE4_DIR)/synth SYNTH_SDC=$(PSE4_SDC_DIR)/func.sdc \
+            VIEWS_DIR=$(PSE4_FLOW)/views SCAN_DIR=$(PSE4_DIR)/scan
+PSE4_MAKE = CHECK_CONFIG=$(PSE4_SETTINGS) $(MAKE) --no-print-directory $(PSE4_VARS)
+
+.PHONY: pse4-floorplan pse4-place pse4-cts pse4-grt pse4-route pse4-final pse4-timing pse4-hold-report
+
+pse4-floorplan: pse4-synth
+	$(PSE4_MAKE) floorplan
+
+pse4-place: pse4-floorplan
+	$(PSE4_MAKE) place
+
+pse4-cts: pse4-place
+	$(PSE4_MAKE) cts
+
+pse4-grt: pse4-place
+	$(PSE4_MAKE) grt
+
+pse4-route: pse4-place
+	$(PSE4_MAKE) route
+
+# ECO stage, fill, final report, GDS and the views that sign-off reads
+pse4-final: pse4-place
+	$(PSE4_MAKE) final
+
+# One session for each mode and corner, side by side
+pse4-timing: pse4-final
+	$(PSE4_MAKE) -j 5 timing-figures
+
+pse4-hold-report: pse4-final
+	$(PSE4_MAKE) hold-report
+
+# ======================================================================
+# Power grid
+# ======================================================================
+
+.PHONY: pse4-ir pse4-power-sources
+
+# Floorplan drop at 1.5 mW for each SRAM
+pse4-ir: pse4-floorplan
+	$(PSE4_MAKE) ir
+
+# Bump feed points on pse4's own M9 straps, committed for sign-off
+pse4-power-sources: pse4-floorplan
+	$(PSE4_MAKE) power-sources
+
+# ======================================================================
+# Pictures
+# ======================================================================
+
+.PHONY: pse4-pictures
+
+# The routed layout, and the global-route overflow over the placement
+PSE4_CONGESTION = $(PSE4_FLOW)/reports/asap7/pse/base/congestion.rpt
+
+$(PSE4_FLOW)/pse.grt.def: $(PSE4_BASE)/5_1_grt.odb flow/write_def.tcl
+	FLOW_ODB=$< FLOW_DEF=$@ FLOW_VERILOG=$(PSE4_FLOW)/pse.grt.v \
+		$(PNR_EXE) -exit -no_init flow/write_def.tcl > $(PSE4_FLOW)/write_def_grt.log 2>&1
+
+pse4-pictures: pse4-final
+	$(PSE4_MAKE) final-picture
+	$(MAKE) --no-print-directory $(PSE4_FLOW)/pse.grt.def
+	@test -s $(PSE4_CONGESTION) || { echo "pse4-pictures: no overflow markers in $(PSE4_CONGESTION)"; exit 1; }
+	QT_QPA_PLATFORM=offscreen FLOW_DEF=$(PSE4_FLOW)/pse.grt.def FLOW_CONGESTION=$(PSE4_CONGESTION) \
+	FLOW_PNG=$(PSE4_FLOW)/pse.congestion.png FLOW_PNG_WIDTH=$(PICTURE_WIDTH) \
+		$(OPENROAD) -no_init -gui -exit flow/congestion_picture.tcl > $(PSE4_FLOW)/congestion_picture.log 2>&1
+	convert $(PSE4_FLOW)/pse.congestion.png -resize 600x -colors 32 $(PSE4_FLOW)/pse.congestion.small.png
+	@echo "pse4-pictures: $(PSE4_FLOW)/pse.final.png, $(PSE4_FLOW)/pse.congestion.png"
+
+# ======================================================================
+# Checks and sign-off
+# ======================================================================
+
+.PHONY: pse4-check-layout pse4-checks pse4-reset-states pse4-signoff
+
+$(PSE4_SETTINGS): $(PSE4_FLOW)/outline.mk pse4/config.mk flow/config.mk
+	cat $^ > $@
+
+# Floorplan and scan targets on the placed layout
+pse4-check-layout: pse4-place $(PSE4_SETTINGS)
+	$(PSE4_MAKE) check-layout
+
+# No control output unknown after a reset, on pse4's sources
+pse4-reset-states: pse4-sources
+	bash $(PSE4_SRC)/tb/run.sh four-state resets
+
+# Layout targets, clocks, scan chains and the withdrawn views on pse4's
+# final layout, each run even when another fails
+pse4-checks: pse4-final $(PSE4_SETTINGS)
+	@status=0; \
+	$(PSE4_MAKE) -k check-final-layout check-clock check-clock-fault check-scan check-scan-fault \
+	    check-withdrawn || status=1; \
+	$(MAKE) --no-print-directory pse4-reset-states || status=1; \
+	exit $$status
+
+# The whole sign-off of pse4, then the project's checks
+PSE4_SIGNOFF_JOBS = 4
+
+pse4-signoff: pse4-synth pse4-final pse4-power-sources pse4-timing
+	@mkdir -p $(SIGNOFF_OUT)
+	@status=0; \
+	signoff run signoff/pse4.toml -j $(PSE4_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pse4 $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory pse4-checks || status=1; \
+	exit $$status
