@@ -65,7 +65,8 @@
       "+test=backpressure",
       "+test=random +seed=11",
       "+test=random +seed=12",
-      "+test=saturation"
+      "+test=saturation",
+      "+test=branches"
     ]
   },
   "spec": "doc/interface.rst",
