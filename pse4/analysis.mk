@@ -110,3 +110,25 @@ eco1-overflow:
 		$(PNR_EXE) -exit -no_init -threads $(ANALYSIS_THREADS) flow_eco1/overflow.tcl \
 		> $(ANALYSIS_DIR)/eco1/overflow.log 2>&1 || { tail -5 $(ANALYSIS_DIR)/eco1/overflow.log; exit 1; }
 	@cat $(ANALYSIS_DIR)/eco1/overflow.txt
+
+# ======================================================================
+# Paths into and out of the SRAMs on pse4's routed layout
+# ======================================================================
+
+# One session for each corner: setup at SS, hold at FF
+PSE4_SRAM_DIR = $(PSE4_DIR)/flow/sram_paths
+
+# $(1) corner, $(2) path delay
+sram_paths_run = TIMING_CORNER=$(1) SRAM_PATH_DELAY=$(2) SRAM_REPORT=$(PSE4_SRAM_DIR)/$(1).txt \
+	TIMING_LIBS="$(call timing_libs,$(call view_tag,$(1)))" TIMING_LEFS="$(TIMING_LEFS)" \
+	TIMING_DEF=$(PSE4_DIR)/flow/pse.final.def TIMING_SPEF=$(PSE4_DIR)/flow/timing/pse.spef \
+	TIMING_SDC=$(PSE4_SDC_DIR)/func.sdc \
+	$(OPENROAD) -exit -no_init pse4/sram_paths.tcl > $(PSE4_SRAM_DIR)/$(1).log 2>&1 \
+	|| { tail -5 $(PSE4_SRAM_DIR)/$(1).log; exit 1; }
+
+pse4-sram-paths:
+	@test -f $(PSE4_DIR)/flow/timing/pse.spef || { echo "pse4-sram-paths: no routed parasitics, run make pse4-timing"; exit 1; }
+	mkdir -p $(PSE4_SRAM_DIR)
+	$(call sram_paths_run,slow,max)
+	$(call sram_paths_run,fast,min)
+	@cat $(PSE4_SRAM_DIR)/slow.txt $(PSE4_SRAM_DIR)/fast.txt
