@@ -243,3 +243,121 @@ middle), the scan swap and chains (length, clock against the constraints,
 synchronizer ends, coverage), the scan enable tree and the routing layers.
 ``make check-layout-fault`` moves one candidate pin to the north edge with
 ``tests/faults/move_pin.py`` and requires the check to fail.
+
+7 Four-lane derivative pse4
+===========================
+
+7.1 Outline
+-----------
+
+``pse4`` takes the floorplan of sections 1 to 6 with the outline of its own
+netlist. The scripts find the macros, pins and flops by query and take the
+die from ``flow/outline.tcl``, so the C shape, the pin stretches, the grid
+and the chains follow from that outline without settings of their own. The
+outline below was derived from the netlist of run pse4-synth-001 with the
+patches of ``pse4`` and is fixed at its RTL freeze.
+
+=================================  ===============================================
+Item                               Value
+=================================  ===============================================
+Synthesized cells                  66,709 cells, 9,418.2 um2
+Macros                             18 x 16.72 x 42.0 um = 12,640.3 um2
+Core at 53%                        (9,418.2 + 12,640.3) um2 / 0.53 = 41,620 um2
+Core                               223.668 x 186.030 um (689 rows)
+Die                                225.828 x 188.190 um, 1.2000:1, 42,498.6 um2
+Starting utilization               53.01%
+=================================  ===============================================
+
+The die is 9.7 um wider and 8.1 um taller than that of 1.0, and 9% larger.
+
+7.2 Macros and pins
+-------------------
+
+The slots follow the rules of section 2.2 on the larger outline. They are
+listed below, with x and y of the low macro's lower left corner as placed.
+
+=======  ============  ============  ===========================================
+Bank     x (um)        y (um)        Slot
+=======  ============  ============  ===========================================
+B1       1.080         145.104       North row, west end
+B2       45.576        145.104       North row
+B0       90.072        145.104       North row, nearest the middle
+B3       134.622       145.104       North row, east end, 22.8 um short of the
+                                     keep-out
+B4       1.080         1.104         South row, west end
+B5       45.576        1.104         South row
+B6       136.782       1.104         South row, east of the pin gap
+B7       181.278       1.104         South row, east end
+B8       181.278       93.120        East of the middle band, 10 um under the
+                                     north row
+=======  ============  ============  ===========================================
+
+The north row keeps its slots, 8.1 um higher. The south gap widens from
+42.6 um to 47.8 um, and B6, B7 and B8 move 9.7 um east with the east edge.
+The pin stretches are those of section 3 on the new macro places.
+
+===========================================  ======  =========================
+Ports                                        Edge    Stretch (um)
+===========================================  ======  =========================
+``cand_*``                                   West    45.1 to 143.1
+``dec_*``                                    East    45.1 to 91.1
+``ctxld_*``, ``ctxst_*``                     North   92.1 to 131.5
+``apb_*``, ``pclk``, ``presetn``,            South   91.0 to 134.8
+``scan_*``, ``test_mode``, ``clk``,
+``rst_n``
+===========================================  ======  =========================
+
+7.3 Power grid
+--------------
+
+The layers, widths and pitches of section 4.1 are kept. The feed points of
+section 4.2 were written again from ``pse4``'s own M9 straps, 141 for VDD
+and 99 for VSS, into ``pse4/power_sources.toml``. The static drop at the
+floorplan, with 1.5 mW in each SRAM, is listed below (``make pse4-ir``, run
+pse4-place-001), with the drop that sign-off computed at the workload's
+power on the routed block (run pse4-route-001).
+
+=========================================  ===========  ===========
+Case                                       VDD          VSS
+=========================================  ===========  ===========
+Floorplan, 18 SRAMs at 1.5 mW              2.09 mV,     3.38 mV,
+                                           0.30%        0.48%
+Sign-off at 90.3 mW, worst of both rails   9.97 mV, 1.42%
+=========================================  ========================
+
+Both stay below the limit of 2%. The same SRAM load is spread over a grid
+about 9% larger, so the drop at the floorplan is lower than in 1.0.
+
+7.4 SRAM clock tap
+------------------
+
+Each SRAM keeps its own clock buffer, fed one level above the nearest leaf
+driver of the register tree (specification, section 8.1). The choice was
+made again from the routed paths of ``pse4`` into and out of the SRAMs
+(``make pse4-sram-paths``, run pse4-route-001).
+
+===============================================  ===============================
+Quantity                                         ``pse4``
+===============================================  ===============================
+Write path setup slack at the SRAM pins, SS      +164.2 ps
+Read path setup slack from the SRAM outputs, SS  +369.1 ps
+Hold slack at the SRAM pins, FF, after repair    +21.1 ps
+SRAM clocks against the register mean, SS        14.8 ps ahead to 18.7 ps behind
+Tree nets feeding the SRAM buffers               12 to 82 um away
+Hold cells at SRAM inputs                        445
+===============================================  ===============================
+
+The write paths would allow the SRAM clock to lead by about 130 ps, so a
+tap one level higher would cost no setup. It was not taken, because in 1.0
+the same move saved 783 of 2,682 hold cells but left a global-route edge
+over capacity, and ``pse4``'s global routing already has one edge
+over (run pse4-route-001). The 445 SRAM hold cells are 15% of the 3,006
+hold cells, which stay under the bound of 4,000.
+
+7.5 Scan
+--------
+
+The swap and stitching of section 5 give 22 chains. Chains 0 to 20 hold
+the 11,085 ``clk`` flops, 525 to 528 each, and chain 21 holds the 70
+``pclk`` flops. The longest chain is below the flow's stop at 560 and the
+limit of 600.

@@ -23,3 +23,9 @@ gds-001,6ac2561,gds,,,,,,,,"pin copy without time stamps; two merges of the 1.0 
 eco1-001,ff258a0,eco1_final,42.9,0.0,4.6,,0,60335,21580.7,"1.1 ECO on the 1.0 database; 25 cells added, 1 replaced, 0 moved, 72 nets rerouted; repair added none; SIGNOFF PASS pse_eco1, 31 checks"
 release-1.1,2a6aa67,signoff,42.9,0.0,4.6,,0,60335,21580.7,"clean checkout; --release; SIGNOFF PASS pse (31 checks) and pse_eco1 (32 checks, frozen applied); IR 1.48%; 87.3 mW"
 pse4-synth-001,7b6cded,synthesis,-65.7,-4403.1,,,,66709,21801.7,"LANES 4 with the pse4 patches; 11161 flops; SLVT 2.7%; first synthesis without patches 65576 cells, -32.0 ps"
+pse4-place-001,da38686,global_place,24.1,0.0,0.9,0.0994,,76205,23464.2,"first placement of pse4; outline 225.828 x 188.190 um at 53.01%; 22 chains stitched"
+pse4-place-001,da38686,detail_place,56.7,0.0,1.0,,,76234,23466.3,"18 layout checks pass"
+pse4-place-001,da38686,repair,55.7,0.0,1.0,,,75341,23421.4,"stages L Q R A W meet their budgets at SS; B8 face 368 nets, under B0 3791 nets, 0 gcells over"
+pse4-route-001,da38686,clock_tree,24.8,0.0,-37.8,,,75824,23542.3,"SRAM clock buffers one level above the leaf drivers"
+pse4-route-001,da38686,clock_repair,39.3,0.0,3.8,,,78235,23723.8,"hold repair at both corners"
+pse4-route-001,da38686,global_route,51.7,0.0,3.6,1,,78854,23786.9,"one M2 edge over by one track under B0; detailed routing 0 violations"
