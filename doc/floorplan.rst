@@ -322,7 +322,7 @@ Case                                       VDD          VSS
 =========================================  ===========  ===========
 Floorplan, 18 SRAMs at 1.5 mW              2.09 mV,     3.38 mV,
                                            0.30%        0.48%
-Sign-off at 90.3 mW, worst of both rails   9.97 mV, 1.42%
+Sign-off at 90.6 mW, worst of both rails   9.97 mV, 1.42%
 =========================================  ========================
 
 Both stay below the limit of 2%. The same SRAM load is spread over a grid

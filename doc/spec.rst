@@ -730,8 +730,9 @@ Symbols per 1,000 cycles    at least 1,494 (498 a lane)   at least 1,992 (498 a 
 Scan chains ``S``           20 (chain 19 on ``pclk``)     22 (chain 21 on ``pclk``)
 Synthesized cells           52,312                        66,709 (run pse4-synth-001)
 Flops                       9,422                         11,161
-Outline                     216.108 x 180.090 um          from its own netlist, fixed
-                                                          at its RTL freeze
+Outline                     216.108 x 180.090 um          225.828 x 188.190 um, fixed
+                                                          at its RTL freeze (floorplan
+                                                          document, section 7)
 Dispatch                    opening and ends alone        section 12.3
                             in slot 0
 Bank B0 lane write port     connected                     tied off (section 12.4)
@@ -860,6 +861,31 @@ fill the eight pool banks at the 8x8 level, so at the two deepest levels the
 fourth lane adds little, and the rate of a depth-first workload is reported
 beside the warm-row rate as a figure of its own, not as a target. Every
 decide also drains the lanes, and with eight pool banks a decide follows at
-most eight branches. The warm-row rate is therefore measured on a window
-whose branch changes need no decide, and sustained traffic with a decide
-every eight branches is reported as a figure of its own (tb/README.rst).
+most eight branches.
+
+The warm-row rate of ``pse4`` is therefore measured between two decides,
+on one level-0 block of eight branches, two on each lane, of 55 to 100
+records. The window lasts 207 cycles and holds the four ends of the first
+branches and the four openings of the second, in both slots. At most 800
+records fit between two decides, so this window is shorter than the 4,000
+cycles of section 11, and one symbol moves its rate by about 5 per 1,000
+cycles. The rates of the bench are listed below, with their values in run
+pse4-route-001.
+
+==========================  ========  ==========================================
+Figure                      Value     Traffic
+==========================  ========  ==========================================
+``symbol_rate_milli``       2,000     The window above, the figure of the limit
+``warm_rate_milli``         1,999     Warm rows over 5,000 cycles, eight
+                                      branches of 700 to 2,300 records, no
+                                      decide
+``branch_rate_milli``       1,769     Branches of 100 records with a decide
+                                      every eight branches, which drains the
+                                      lanes each time
+``search_rate_milli``       345       Depth-first search, limited by the pool
+==========================  ========  ==========================================
+
+The rate with a decide every eight branches stays below 1,992, because each
+decide waits for the last writes of its block and the next block's
+openings wait for the decide. The window of the limit therefore holds no
+decide.
