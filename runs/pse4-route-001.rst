@@ -91,6 +91,11 @@ One site of padding on each side of     1 track, 1 edge         119%, 2.0% of th
 ``AO332x1`` cells                                               die above 100%
 ======================================  ======================  ===================
 
+The gcell grid that the database keeps reads 0 tracks over capacity on
+every layer (``flow_eco1/overflow.tcl`` on ``5_1_grt.odb``), as does the
+wiring count of run pse4-place-001, so a count of the kept grid can miss an
+edge that the router reports. The router's figure is the one taken here.
+
 The next fix follows review finding R15: a split of the read mux by macro
 row, or placement regions for the lanes' read muxes, judged at global
 routing. The overflow is therefore open.
