@@ -12,9 +12,13 @@ export SDC_FILE            ?= $(PSE4_ROOT)/build/pse4/constraints/func.sdc
 
 include $(PSE4_ROOT)/flow/config.mk
 
+# Global routing once more after the repairs, then the 1.0 report
+export POST_GLOBAL_ROUTE_TCL = $(PSE4_ROOT)/pse4/grt_again.tcl
+
 # ======================================================================
 # Stage dependencies
 # ======================================================================
 
 # A change here redoes the flow from the outline
 $(PSE_RESULTS)/1_synth.odb: $(PSE4_ROOT)/pse4/config.mk
+$(PSE_RESULTS)/5_1_grt.odb: $(PSE4_ROOT)/pse4/grt_again.tcl
