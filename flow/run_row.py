@@ -29,9 +29,9 @@ def last(pattern, path):
 
 
 placement_overflow = last(r"Final overflow: ([0-9.]+)", logs / "3_3_place_gp.log")
-route_overflow = last(r"(\d+) gcell edges exceed the adjusted capacity", logs / "5_1_grt.log")
+route_overflow = last(r"(?m)^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+ /\s+\d+ /\s+(\d+)", logs / "5_1_grt.log")
 if not route_overflow and (logs / "5_1_grt.log").exists():
-    route_overflow = "0"
+    sys.exit(f"run_row: no final congestion report in {logs / '5_1_grt.log'}")
 violations = last(r"Number of violations = (\d+)", logs / "5_2_route.log")
 
 figures = {}
