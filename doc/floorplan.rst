@@ -315,7 +315,7 @@ section 4.2 were written again from ``pse4``'s own M9 straps, 141 for VDD
 and 99 for VSS, into ``pse4/power_sources.toml``. The static drop at the
 floorplan, with 1.5 mW in each SRAM, is listed below (``make pse4-ir``, run
 pse4-place-001), with the drop that sign-off computed at the workload's
-power on the routed block (run pse4-route-001).
+power on the routed block (run pse4-route-002).
 
 =========================================  ===========  ===========
 Case                                       VDD          VSS
@@ -334,15 +334,15 @@ about 9% larger, so the drop at the floorplan is lower than in 1.0.
 Each SRAM keeps its own clock buffer, fed one level above the nearest leaf
 driver of the register tree (specification, section 8.1). The choice was
 made again from the routed paths of ``pse4`` into and out of the SRAMs
-(``make pse4-sram-paths``, run pse4-route-001).
+(``make pse4-sram-paths``, run pse4-route-002).
 
 ===============================================  ===============================
 Quantity                                         ``pse4``
 ===============================================  ===============================
-Write path setup slack at the SRAM pins, SS      +164.2 ps
-Read path setup slack from the SRAM outputs, SS  +369.1 ps
-Hold slack at the SRAM pins, FF, after repair    +21.1 ps
-SRAM clocks against the register mean, SS        14.8 ps ahead to 18.7 ps behind
+Write path setup slack at the SRAM pins, SS      +168.9 ps
+Read path setup slack from the SRAM outputs, SS  +372.7 ps
+Hold slack at the SRAM pins, FF, after repair    +17.7 ps
+SRAM clocks against the register mean, SS        14.4 ps ahead to 20.2 ps behind
 Tree nets feeding the SRAM buffers               12 to 82 um away
 Hold cells at SRAM inputs                        445
 ===============================================  ===============================
@@ -350,8 +350,8 @@ Hold cells at SRAM inputs                        445
 The write paths would allow the SRAM clock to lead by about 130 ps, so a
 tap one level higher would cost no setup. It was not taken, because in 1.0
 the same move saved 783 of 2,682 hold cells but left a global-route edge
-over capacity, and ``pse4``'s global routing already has one edge
-over (run pse4-route-001). The 445 SRAM hold cells are 15% of the 3,006
+over capacity, and ``pse4``'s global routing needed a second routing to
+clear its last edge (runs pse4-route-001 and pse4-route-002). The 445 SRAM hold cells are 15% of the 3,006
 hold cells, which stay under the bound of 4,000.
 
 7.5 Scan

@@ -79,7 +79,7 @@ lanes 0, 2 and 3 and 20 scan flops of lane 0, so the edge is short of M2
 for pin access where the read muxes of three lanes meet. Detailed routing
 finished with 0 violations, and the ECO stage with 0.
 
-Two changes were tried on the whole flow and dropped:
+Three changes were tried on the whole flow and dropped:
 
 ======================================  ======================  ===================
 Change                                  Overflow after global   Tightest area
@@ -89,6 +89,9 @@ None (this run)                         1 track, 1 edge         107%
 Placement density 0.58 instead of 0.60  2 tracks, 2 edges       108%
 One site of padding on each side of     1 track, 1 edge         119%, 2.0% of the
 ``AO332x1`` cells                                               die above 100%
+One site of padding on the 56 cells     1 track, the same edge  107%
+within 2 um of the edge after the
+repairs, their nets routed again
 ======================================  ======================  ===================
 
 The gcell grid that the database keeps reads 0 tracks over capacity on
@@ -96,9 +99,8 @@ every layer (``flow_eco1/overflow.tcl`` on ``5_1_grt.odb``), as does the
 wiring count of run pse4-place-001, so a count of the kept grid can miss an
 edge that the router reports. The router's figure is the one taken here.
 
-The next fix follows review finding R15: a split of the read mux by macro
-row, or placement regions for the lanes' read muxes, judged at global
-routing. The overflow is therefore open.
+The overflow is open in this run. Run pse4-route-002 clears it by a
+global routing of the whole netlist after the repairs.
 
 .. image:: pse4-route-001-congestion.png
 
@@ -229,9 +231,7 @@ spread in their own ways, and both stay under 30 ps.
 8 Open
 ======
 
-* The global-route overflow of section 3. The next fix is placement regions
-  for the lanes' read muxes, which needs no RTL change, judged at global
-  routing.
+* The global-route overflow of section 3, cleared in run pse4-route-002.
 * The rate with a decide every eight branches of 100 records is 1,769, below
   1,992. It is limited by the decide's drain and the pool of eight banks,
   not by dispatch (specification, section 12.6).

@@ -31,3 +31,5 @@ pse4-route-001,da38686,clock_repair,39.3,0.0,3.8,,,78235,23723.8,"hold repair at
 pse4-route-001,da38686,global_route,51.7,0.0,3.6,1,,78854,23786.9,"one M2 edge over by one track under B0; detailed routing 0 violations"
 rebuild-001,89e85f3,rebuild,,,,,,,,"fresh clone, make eco1: 1.0 and 1.1 final DEF, netlist and 1.1 GDS equal to their manifests; 1.0 GDS 65d19e40 as in gds-001"
 pse4-route-001,89e85f3,signoff,64.6,0.0,3.9,1,0,75935,23701.8,"whole sign-off in both modes, --record: SIGNOFF PASS pse4, 29 checks; first run at da38686 failed only the run record; all project checks pass; 3006 hold cells"
+pse4-route-002,1bc4a21,global_route,51.0,0.0,-0.1,0,,78854,23786.9,"whole repaired netlist routed globally again after the repairs; no edge over capacity"
+pse4-route-002,1bc4a21,signoff,64.4,0.0,3.9,0,0,75935,23702.0,"make pse4-signoff --record: SIGNOFF PASS pse4, 29 checks; every project check passes"

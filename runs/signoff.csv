@@ -32,15 +32,15 @@ pse4,core_area_um2,41609
 pse4,die_area_um2,42498.6
 pse4,excepted_endpoints,1515
 pse4,exceptions,20
-pse4,hold_slack_ns,0.003887
+pse4,hold_slack_ns,0.003921
 pse4,max_delays_ns,1.111
 pse4,period_ns,1.111
-pse4,power_mw,90.5697
-pse4,setup_slack_ns,0.064645
+pse4,power_mw,90.5647
+pse4,setup_slack_ns,0.064354
 pse4,symbol_rate_per_lane_milli,500
 pse4,synth_cells,66691
 pse4,timed_endpoints,47168
-pse4,wire_length_um,853218
+pse4,wire_length_um,853175
 pse_eco1,bench_dependent_gap_cycles,2
 pse_eco1,bench_hit_latency_cycles,5
 pse_eco1,bench_lanes,3
