@@ -115,3 +115,9 @@ max = 9
 [[goal]]
 figure = "bench_dependent_gap_cycles"
 max = 2
+
+# Outline, fixed at RTL freeze: die 225.828 x 188.190 um (1.2:1, 53% start)
+[[goal]]
+figure = "die_area_um2"
+min = 42480
+max = 42520
