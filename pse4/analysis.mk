@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# analysis.mk  Wiring counts and stage timing of pse4 and 1.0
+# analysis.mk  Wiring, stage timing and decide cycles of pse4
 # ----------------------------------------------------------------------
 
 # The pse4 databases come from its own flow, which these targets never
@@ -132,3 +132,30 @@ pse4-sram-paths:
 	$(call sram_paths_run,slow,max)
 	$(call sram_paths_run,fast,min)
 	@cat $(PSE4_SRAM_DIR)/slow.txt $(PSE4_SRAM_DIR)/fast.txt
+
+# ======================================================================
+# Cycles around a decide
+# ======================================================================
+
+.PHONY: pse4-rate pse4-rate-fault
+
+# Breakdown of the cycles from a block's last record to the next block's
+# first write, for three record orders in both simulators
+pse4-rate: pse4-sources
+	bash tests/rate/run.sh
+
+# The breakdown must fail on a design whose decides never re-tag
+PSE4_RATE_FAULT = $(PSE4_DIR)/rate-fault
+
+pse4-rate-fault: pse4-sources
+	rm -rf $(PSE4_RATE_FAULT)
+	mkdir -p $(PSE4_RATE_FAULT)
+	cp -r $(PSE4_SRC)/rtl $(PSE4_SRC)/model $(PSE4_SRC)/tb $(PSE4_SRC)/design.json $(PSE4_RATE_FAULT)/
+	sed "s/retag_valid <= 1'b1;/retag_valid <= 1'b0;/" $(PSE4_SRC)/rtl/pse_dispatch.sv \
+		> $(PSE4_RATE_FAULT)/rtl/pse_dispatch.sv
+	@test $$(diff $(PSE4_SRC)/rtl/pse_dispatch.sv $(PSE4_RATE_FAULT)/rtl/pse_dispatch.sv | grep -c '^>') -eq 1 \
+		|| { echo "pse4-rate-fault: no re-tag line to change"; exit 1; }
+	@if SOURCES=$(abspath $(PSE4_RATE_FAULT)) BUILD_DIR=$(abspath $(PSE4_RATE_FAULT))/run SIMULATORS=simulator \
+		BLOCKS=5 bash tests/rate/run.sh rate > $(PSE4_RATE_FAULT)/run.log 2>&1; then \
+		echo "pse4-rate-fault: a design without re-tags passed"; exit 1; fi
+	@grep -m2 "RATE FAIL" $(PSE4_RATE_FAULT)/run/rate.simulator.log
