@@ -5,10 +5,13 @@
 # The sources of pse4 are the 1.1 sources with the patches of pse4 on
 # top, copied under build/pse4/src. Its layout runs the 1.0 rules in a
 # build folder of its own.
+# Each patch is made against the sources with the patches before it in
+# this order applied.
+PSE4_PATCH_ORDER = bank0 bench dispatch lanes decide
 PSE4_DIR     = build/pse4
 PSE4_SRC     = $(PSE4_DIR)/src
 PSE4_DESIGN  = pse4/design.json
-PSE4_PATCHES = $(ECO1_PATCHES) $(sort $(wildcard pse4/pse4-*.patch))
+PSE4_PATCHES = $(ECO1_PATCHES) $(addprefix pse4/pse4-,$(addsuffix .patch,$(PSE4_PATCH_ORDER)))
 PSE4_SDC_DIR = $(PSE4_DIR)/constraints
 
 .PHONY: pse4-sources pse4-constraints pse4-synth
