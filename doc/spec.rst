@@ -754,7 +754,12 @@ Patch                           Change and reason
 ``pse4/pse4-bank0.patch``       Lane write port of B0 tied off (review finding R15)
 ``pse4/pse4-dispatch.patch``    Beat pairing, lane handover and the version manager's held
                                 open (review finding R16)
+``pse4/pse4-decide.patch``      Winner search from the drain and a root fold that waits for
+                                the lanes' reads of B0 (section 12.6)
 ==============================  =============================================================
+
+The patches apply in the order of the table, after the 1.1 patches, and
+each is made against the sources with those before it applied.
 
 12.2 Size
 ---------
@@ -784,7 +789,9 @@ The plan's figures are the unit estimates of section 9.4 without the 5,000
 buffers and clock cells that it adds after placement. The lanes grow by
 the generation and bank that each operation now carries and by the closing
 sums of section 12.3. The cost unit is near five times its estimate, mostly
-in its four lambda multipliers (section 12.5).
+in its four lambda multipliers (section 12.5). With
+``pse4/pse4-decide.patch`` synthesis gives 66,308 cells and 11,176 flops
+(run pse4-rate-001).
 
 12.3 Dispatch at four lanes
 ---------------------------
@@ -853,8 +860,8 @@ later than four multipliers do. That lowers the decision rate of blocks
 whose candidates end together, so ``pse4`` keeps one multiplier for each
 lane. The cost unit is the largest unit above its estimate (section 12.2).
 
-12.6 The pool at four lanes
----------------------------
+12.6 The pool and the decides at four lanes
+-------------------------------------------
 
 The pool limit of section 5 stays. Four SPLIT ancestors and four candidates
 fill the eight pool banks at the 8x8 level, so at the two deepest levels the
@@ -869,21 +876,64 @@ records. The window lasts 207 cycles and holds the four ends of the first
 branches and the four openings of the second, in both slots. At most 800
 records fit between two decides, so this window is shorter than the 4,000
 cycles of section 11, and one symbol moves its rate by about 5 per 1,000
-cycles. The rates of the bench are listed below, with their values in run
-pse4-route-001.
+cycles.
 
-==========================  ========  ==========================================
-Figure                      Value     Traffic
-==========================  ========  ==========================================
-``symbol_rate_milli``       2,000     The window above, the figure of the limit
-``warm_rate_milli``         1,999     Warm rows over 5,000 cycles, eight
-                                      branches of 700 to 2,300 records, no
-                                      decide
-``branch_rate_milli``       1,769     Branches of 100 records with a decide
-                                      every eight branches, which drains the
-                                      lanes each time
-``search_rate_milli``       345       Depth-first search, limited by the pool
-==========================  ========  ==========================================
+A level-0 block of eight branches of 100 records takes 400 cycles at the
+lanes' rate and 433 with its decide (run pse4-rate-001, 450 before
+``pse4/pse4-decide.patch``). The cycles that a lane loses at such a decide
+are listed below, as means over the four lanes in the order of the
+workload run.
+
+=======================================  ======  ======  ===========================
+Cause                                    Before  Now     Reason
+=======================================  ======  ======  ===========================
+Lanes that end before the decide's       6.4     5.7     The decide is sent alone
+record                                                   after every other record
+Decide chain, beyond two cycles          28.0    17.1    12 by the data dependency
+Openings one every two cycles            3.3     3.3     Section 12.3
+Reads of B0 by the new branches          12.6    7.1     One port (section 9.1)
+Total                                    50.3    33.1
+=======================================  ======  ======  ===========================
+
+The decide chain runs from the block's last write to the next block's
+first lookup, which must see the winner and not the losers. The data
+dependency requires 10 cycles: two more stages of the last symbol's rate,
+the branch sum, the product of lambda and rate, the cost, one comparison,
+the re-tag, the routing of the opening record (section 4.3), its entry
+into the lane and its lookup. ``pse4`` takes 15. The closing sums are
+registered at the multipliers, the winner search passes each candidate
+through select, total and compare stages, and the dispatch takes no record
+in the cycle after the re-tag.
+
+``pse4/pse4-decide.patch`` starts the winner search in the second cycle of
+the drain, once the candidates are registered, instead of one pool bank a
+cycle after the drain. In each cycle the search takes the lowest candidate
+whose cost is formed or is being formed, so only the branches that close
+last wait for the drain, and the dispatch is told in the cycle of the last
+comparison. Ties still go to the lower tag, so the order of the
+candidates does not change the winner. This took the chain from 26 cycles
+to 15. A root fold writes B0 ahead of every lane read (interface
+specification, section 9.5), while every new branch misses into B0. The
+reads of a root fold's child therefore wait while the lanes have read B0
+in the last two cycles, for at most 31 cycles of one fold, and the read
+waits of a block fell from 12.6 to 7.1 cycles a lane. Folds below level 0
+start and run as before.
+
+The rates of the bench are listed below, before the patch in run
+pse4-route-001 and with it in run pse4-rate-001.
+
+==========================  ========  ========  ==========================================
+Figure                      Before    Now       Traffic
+==========================  ========  ========  ==========================================
+``symbol_rate_milli``       2,000     2,000     The window above, the figure of the limit
+``warm_rate_milli``         1,999     1,999     Warm rows over 5,000 cycles, eight
+                                                branches of 700 to 2,300 records, no
+                                                decide
+``branch_rate_milli``       1,769     1,843     Branches of 100 records with a decide
+                                                every eight branches, which drains the
+                                                lanes each time
+``search_rate_milli``       345       424       Depth-first search, limited by the pool
+==========================  ========  ========  ==========================================
 
 The rate with a decide every eight branches stays below 1,992, because each
 decide waits for the last writes of its block and the next block's

@@ -33,3 +33,4 @@ rebuild-001,89e85f3,rebuild,,,,,,,,"fresh clone, make eco1: 1.0 and 1.1 final DE
 pse4-route-001,89e85f3,signoff,64.6,0.0,3.9,1,0,75935,23701.8,"whole sign-off in both modes, --record: SIGNOFF PASS pse4, 29 checks; first run at da38686 failed only the run record; all project checks pass; 3006 hold cells"
 pse4-route-002,1bc4a21,global_route,51.0,0.0,-0.1,0,,78854,23786.9,"whole repaired netlist routed globally again after the repairs; no edge over capacity"
 pse4-route-002,1bc4a21,signoff,64.4,0.0,3.9,0,0,75935,23702.0,"make pse4-signoff --record: SIGNOFF PASS pse4, 29 checks; every project check passes"
+pse4-rate-001,d29f7c8,synthesis,-81.4,-3079.7,,,,66308,21801.6,"decide patch: branch_rate_milli 1843 (1769 before), search_rate_milli 424 (345); 11176 flops; slack at synthesis with ideal clocks, worst on a lambda product"
