@@ -122,8 +122,9 @@ pse4-power-sources: pse4-floorplan
 
 .PHONY: pse4-pictures
 
-# The routed layout, and the global-route overflow over the placement
-PSE4_CONGESTION = $(PSE4_FLOW)/reports/asap7/pse/base/congestion.rpt
+# The routed layout, and the overflow of the last global routing, that
+# of the repaired netlist, over the placement
+PSE4_CONGESTION = $(PSE4_FLOW)/reports/asap7/pse/base/congestion_repaired.rpt
 
 $(PSE4_FLOW)/pse.grt.def: $(PSE4_BASE)/5_1_grt.odb flow/write_def.tcl
 	FLOW_ODB=$< FLOW_DEF=$@ FLOW_VERILOG=$(PSE4_FLOW)/pse.grt.v \
