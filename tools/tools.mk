@@ -42,3 +42,10 @@ EQUIV_RUN      = { $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
 
 # Registers paired by name between the 1.0 and the patched netlist
 LOGIC_DIFF = python3 tools/logic_diff.py
+
+# ======================================================================
+# Mutant proofs
+# ======================================================================
+
+# One unit against a mutant of it, from reset
+MUTANT_PROOF = python3 tools/mutant_proof.py
