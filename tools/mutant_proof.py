@@ -89,8 +89,9 @@ def main():
         why = report.get("why", "")
         match = re.search(r"in frame (\d+)", why)
         frame = int(match.group(1)) if match else frames
-        # Frames are half clock periods from power-up, clk low in even ones
-        print(f"not-equivalent {difference['golden']} {frame // 2} {frame}")
+        # Frames are half clock periods from power-up, with clk high in the
+        # odd ones, so frame 2k-1 and 2k follow rising edge k
+        print(f"not-equivalent {difference['golden']} {(frame + 1) // 2} {frame}")
         sys.exit(1)
     if status == 2:
         print(f"undecided {verdict}: {report.get('why', '')} (budget {wall} s)")
