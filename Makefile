@@ -168,3 +168,4 @@ record:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
 -include pse4/pse4.mk
 -include pse4/analysis.mk
+-include tests/mutants/mutants.mk

@@ -26,8 +26,13 @@ declare -A modules=(
   [pse_counters]="pse_sync pse_counters"
   [pse_apb]="pse_sync pse_reset_sync pse_apb"
   [pse_crossing]="pse_sync pse_reset_sync pse_apb pse_counters"
+  [pse_lane_rows]="pse_pkg pse_clock_gate pse_adapt pse_lane"
+  [pse_version_reset]="pse_pkg pse_clock_gate pse_version"
+  [pse_cost_reset]="pse_pkg pse_clock_gate pse_lambda_mult pse_fifo pse_cost"
+  [pse4_version_reset]="pse_pkg pse_clock_gate pse_version"
 )
 order="pse_sync pse_reset_sync pse_clock_gate pse_lambda_mult pse_counters pse_apb pse_crossing"
+order+=" pse_lane_rows pse_version_reset pse_cost_reset"
 tests=${*:-$order}
 
 # -------------------------------------------------------------------
@@ -71,7 +76,7 @@ for test in $tests; do
   for module in ${modules[$test]}; do
     echo "$rtl/$module.sv" >> "$list"
   done
-  if [[ $test == pse_clock_gate ]]; then
+  if [[ " ${modules[$test]} " == *" pse_clock_gate "* ]]; then
     echo "$icg_model" >> "$list"
   fi
   echo "$unit/tb_$test.sv" >> "$list"
