@@ -12,7 +12,7 @@ MUTANT_RESET_CYCLES = 2
 
 MUTANT_RUN = python3 tests/mutants/run.py $(MUTANT_TABLE)
 
-.PHONY: mutant-proofs mutant-proofs-fault mutant-proofs-control mutant-tests
+.PHONY: mutant-proofs mutant-proofs-fault mutant-proofs-control mutant-proofs-context mutant-tests
 
 # pse4's sources are patched copies, and the proofs read them
 mutant-proofs: kit pse4-sources
@@ -27,6 +27,11 @@ mutant-proofs-fault: kit pse4-sources
 # Rows that change nothing have to be proved
 mutant-proofs-control: kit pse4-sources
 	$(MUTANT_RUN) control $(MUTANT_DIR) $(MUTANT_RESET_CYCLES) $(MUTANT_WALL_S) $(MUTANT_THREADS) \
+	    "$(MUTANT_PROOF)" $(SLOW_LIBS)
+
+# Mutants inside a scope that gives the reset of the driving units
+mutant-proofs-context: kit pse4-sources
+	$(MUTANT_RUN) context $(MUTANT_DIR) $(MUTANT_RESET_CYCLES) $(MUTANT_WALL_S) $(MUTANT_THREADS) \
 	    "$(MUTANT_PROOF)" $(SLOW_LIBS)
 
 # Each unit test passes on the sources and fails on its mutant, in both

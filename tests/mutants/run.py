@@ -14,7 +14,9 @@ own sources, where it has to pass, and on the mutated copy, where it has
 to fail.
 
 Roles proof and control pass when every row is proved equivalent, and
-role fault when every row comes out not equivalent. A control row
+role fault when every row comes out not equivalent. Role context proves
+a mutant inside the scope module named for it, whose stated limits on
+the unit's inputs stand for the units that drive them. A control row
 changes nothing, so that the flow is seen to prove an unchanged unit.
 """
 
@@ -64,6 +66,12 @@ def mutate(row, folder):
     lines[line_number - 1] = indent + row["mutated"].strip() + "\n"
     with open(destination, "w") as handle:
         handle.writelines(lines)
+
+    # A scope module around the unit stands for the driving units
+    if row.get("scope", "-") != "-":
+        wrapper = os.path.abspath(os.path.join(os.path.dirname(__file__), row["scope"] + ".sv"))
+        files = files + [wrapper]
+        mutated_files = mutated_files + [wrapper]
 
     golden = os.path.join(folder, "golden.f")
     candidate = os.path.join(folder, "mutant.f")
@@ -134,7 +142,8 @@ def main():
         os.makedirs(folder, exist_ok=True)
         golden, candidate, place = mutate(row, folder)
 
-        command = shlex.split(proof) + [folder, row["top"], row["parameters"], golden, candidate,
+        top = row["top"] if row["scope"] == "-" else row["scope"]
+        command = shlex.split(proof) + [folder, top, row["parameters"], golden, candidate,
                                         reset_cycles, wall, threads] + liberty
         start = time.time()
         result = subprocess.run(command, stdout=subprocess.PIPE, text=True)
