@@ -6,8 +6,10 @@
 # top, copied under build/pse4/src. Its layout runs the 1.0 rules in a
 # build folder of its own.
 # Each patch is made against the sources with the patches before it in
-# this order applied.
-PSE4_PATCH_ORDER = bank0 bench dispatch lanes decide
+# this order applied. pse4-decide.patch is not in the release; it goes
+# last where a trial names it (PSE4_DIR=build/pse4-decide
+# PSE4_PATCH_ORDER="bank0 bench dispatch lanes decide").
+PSE4_PATCH_ORDER = bank0 bench dispatch lanes
 PSE4_DIR     = build/pse4
 PSE4_SRC     = $(PSE4_DIR)/src
 PSE4_DESIGN  = pse4/design.json
