@@ -755,11 +755,13 @@ Patch                           Change and reason
 ``pse4/pse4-dispatch.patch``    Beat pairing, lane handover and the version manager's held
                                 open (review finding R16)
 ``pse4/pse4-decide.patch``      Winner search from the drain and a root fold that waits for
-                                the lanes' reads of B0 (section 12.6)
+                                the lanes' reads of B0 (section 12.6). Not applied in release
+                                2.0.
 ==============================  =============================================================
 
 The patches apply in the order of the table, after the 1.1 patches, and
-each is made against the sources with those before it applied.
+each is made against the sources with those before it applied. Release 2.0
+applies the first three.
 
 12.2 Size
 ---------
@@ -789,9 +791,9 @@ The plan's figures are the unit estimates of section 9.4 without the 5,000
 buffers and clock cells that it adds after placement. The lanes grow by
 the generation and bank that each operation now carries and by the closing
 sums of section 12.3. The cost unit is near five times its estimate, mostly
-in its four lambda multipliers (section 12.5). With
-``pse4/pse4-decide.patch`` synthesis gives 66,308 cells and 11,176 flops
-(run pse4-rate-001).
+in its four lambda multipliers (section 12.5). With the decide patch of
+section 12.6, which release 2.0 leaves out, synthesis gives 66,308 cells
+and 11,176 flops (run pse4-rate-001).
 
 12.3 Dispatch at four lanes
 ---------------------------
@@ -879,13 +881,13 @@ cycles of section 11, and one symbol moves its rate by about 5 per 1,000
 cycles.
 
 A level-0 block of eight branches of 100 records takes 400 cycles at the
-lanes' rate and 433 with its decide (run pse4-rate-001, 450 before
-``pse4/pse4-decide.patch``). The cycles that a lane loses at such a decide
-are listed below, as means over the four lanes in the order of the
-workload run.
+lanes' rate and 450 with its decide in release 2.0, or 433 with
+``pse4/pse4-decide.patch`` (run pse4-rate-001). The cycles that a lane
+loses at such a decide are listed below, as means over the four lanes in
+the order of the workload run.
 
 =======================================  ======  ======  ===========================
-Cause                                    Before  Now     Reason
+Cause                                    2.0     Patch   Reason
 =======================================  ======  ======  ===========================
 Lanes that end before the decide's       6.4     5.7     The decide is sent alone
 record                                                   after every other record
@@ -900,10 +902,12 @@ first lookup, which must see the winner and not the losers. The data
 dependency requires 10 cycles: two more stages of the last symbol's rate,
 the branch sum, the product of lambda and rate, the cost, one comparison,
 the re-tag, the routing of the opening record (section 4.3), its entry
-into the lane and its lookup. ``pse4`` takes 15. The closing sums are
+into the lane and its lookup. Release 2.0 takes 26, and 15 with the
+patch. The closing sums are
 registered at the multipliers, the winner search passes each candidate
 through select, total and compare stages, and the dispatch takes no record
-in the cycle after the re-tag.
+in the cycle after the re-tag. In release 2.0 the search also starts only
+after the drain and takes one pool bank a cycle, which adds 11 cycles.
 
 ``pse4/pse4-decide.patch`` starts the winner search in the second cycle of
 the drain, once the candidates are registered, instead of one pool bank a
@@ -919,11 +923,18 @@ in the last two cycles, for at most 31 cycles of one fold, and the read
 waits of a block fell from 12.6 to 7.1 cycles a lane. Folds below level 0
 start and run as before.
 
-The rates of the bench are listed below, before the patch in run
-pse4-route-001 and with it in run pse4-rate-001.
+The patch was laid out in the fixed outline and met every timing,
+routing and IR target, but the sign-off run of its layout failed the
+comparison of the final netlist with the RTL, while the equivalence
+checker proved its synthesized netlist equal to the RTL (run
+pse4-route-003). The cause was not found, so release 2.0 leaves the patch
+out and keeps the decide of ``pse4-dispatch.patch``.
+
+The rates of the bench are listed below, for release 2.0 in run
+pse4-route-002 and with the patch in run pse4-rate-001.
 
 ==========================  ========  ========  ==========================================
-Figure                      Before    Now       Traffic
+Figure                      2.0       Patch     Traffic
 ==========================  ========  ========  ==========================================
 ``symbol_rate_milli``       2,000     2,000     The window above, the figure of the limit
 ``warm_rate_milli``         1,999     1,999     Warm rows over 5,000 cycles, eight
