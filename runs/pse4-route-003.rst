@@ -83,7 +83,7 @@ name and compares their next states from matching states, and the
 equivalence checker compares the outputs from reset with the registers
 free. A difference in states that reset never reaches would fail the
 first and not the second, but that was not shown. The project's checks
-on the layout all passed (layout check, clock report with 7.3 to 10.4 ps
+on the layout all passed (layout check, clock report with 7.3 to 9.9 ps
 of port-register spread, its fault case, the scan shift through 22 chains
 and its fault, the four-state reset run, the withdrawn-view check).
 
