@@ -312,9 +312,10 @@ view_run  = VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SDC=$(VIEWS_DIR)/nodrive.$(2).s
             $(PNR_EXE) -exit -no_init -threads $(FLOW_CORES) flow/views.tcl \
             > $(VIEWS_DIR)/views_$(2)_$(1).log 2>&1 || { tail -5 $(VIEWS_DIR)/views_$(2)_$(1).log; exit 1; }
 
-# The small views carry a header that names their database and scripts,
-# and are committed under views/
-VIEW_HEADER     = python3 scripts/view_header.py --database $(FINAL_ODB)
+# The small views carry a header that names their database, scripts and
+# target, and are committed under views/
+VIEW_TARGET    ?= views
+VIEW_HEADER     = python3 scripts/view_header.py --database $(FINAL_ODB) --target $(VIEW_TARGET)
 COMMITTED_VIEWS = pse.lef $(foreach corner,$(VIEW_CORNERS),pse.$(corner).lib) pse.func.sdc pse.shift.sdc
 
 VIEW_FILES = $(VIEWS_DIR)/pse.gds $(VIEWS_DIR)/pse.v $(VIEWS_DIR)/pse.def \

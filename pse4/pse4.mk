@@ -65,10 +65,12 @@ PSE4_BASE     = $(PSE4_FLOW)/results/asap7/pse/base
 PSE4_CORES    = 8
 PSE4_SETTINGS = $(PSE4_FLOW)/settings.mk
 
+PSE4_VIEWS    = $(PSE4_FLOW)/views
+
 PSE4_VARS = FLOW_CONFIG=pse4/config.mk FLOW_DIR=$(PSE4_FLOW) FLOW_NETLIST=$(PSE4_SYNTH) \
             MODE_SDC_DIR=$(PSE4_SDC_DIR) FLOW_CORES=$(PSE4_CORES) POWER_SOURCES=pse4/power_sources.toml \
             DESIGN_JSON=$(PSE4_DESIGN) SYNTH_DIR=$(PSE4_DIR)/synth SYNTH_SDC=$(PSE4_SDC_DIR)/func.sdc \
-            VIEWS_DIR=$(PSE4_FLOW)/views SCAN_DIR=$(PSE4_DIR)/scan
+            VIEWS_DIR=$(PSE4_VIEWS) VIEW_TARGET=pse4-views SCAN_DIR=$(PSE4_DIR)/scan
 PSE4_MAKE = CHECK_CONFIG=$(PSE4_SETTINGS) $(MAKE) --no-print-directory $(PSE4_VARS)
 
 .PHONY: pse4-floorplan pse4-place pse4-cts pse4-grt pse4-route pse4-final pse4-timing pse4-hold-report
@@ -98,6 +100,27 @@ pse4-timing: pse4-final
 
 pse4-hold-report: pse4-final
 	$(PSE4_MAKE) hold-report
+
+# ======================================================================
+# Hand-off views
+# ======================================================================
+
+# The 1.0 view rules on pse4's final database, one timing session for
+# each corner and mode, side by side. The LEF, Liberty and SDC files are
+# committed under views_pse4/.
+PSE4_VIEW_JOBS       = 4
+PSE4_VIEWS_COMMITTED = views_pse4
+
+.PHONY: pse4-views pse4-views-commit
+
+pse4-views: pse4-final
+	$(PSE4_MAKE) -j $(PSE4_VIEW_JOBS) $(subst $(VIEWS_DIR),$(PSE4_VIEWS),$(VIEW_FILES))
+	@ls -l $(subst $(VIEWS_DIR),$(PSE4_VIEWS),$(VIEW_FILES)) $(PSE4_VIEWS)/*.spef
+
+pse4-views-commit: pse4-views
+	mkdir -p $(PSE4_VIEWS_COMMITTED)
+	cp $(addprefix $(PSE4_VIEWS)/,$(COMMITTED_VIEWS)) $(PSE4_VIEWS_COMMITTED)/
+	@git status --short $(PSE4_VIEWS_COMMITTED)/
 
 # ======================================================================
 # Power grid
@@ -140,7 +163,7 @@ pse4-pictures: pse4-final
 # Checks and sign-off
 # ======================================================================
 
-.PHONY: pse4-check-layout pse4-checks pse4-reset-states pse4-signoff
+.PHONY: pse4-check-layout pse4-checks pse4-checks-run pse4-reset-states pse4-signoff pse4-signoff-run
 
 $(PSE4_SETTINGS): $(PSE4_FLOW)/outline.mk pse4/config.mk flow/config.mk
 	cat $^ > $@
@@ -156,18 +179,27 @@ pse4-reset-states: pse4-sources
 # Layout targets, clocks, scan chains and the withdrawn views on pse4's
 # final layout, each run even when another fails
 pse4-checks: pse4-final $(PSE4_SETTINGS)
+	$(MAKE) --no-print-directory pse4-checks-run
+
+# The same on the build as it stands
+pse4-checks-run: $(PSE4_SETTINGS)
 	@status=0; \
 	$(PSE4_MAKE) -k check-final-layout check-clock check-clock-fault check-scan check-scan-fault \
 	    check-withdrawn || status=1; \
 	$(MAKE) --no-print-directory pse4-reset-states || status=1; \
 	exit $$status
 
-# The whole sign-off of pse4, then the project's checks
-PSE4_SIGNOFF_JOBS = 4
+# The whole sign-off of pse4, then the project's checks. The views are
+# built first because the run compares them with the committed ones.
+PSE4_SIGNOFF_JOBS  = 4
+SIGNOFF_BUILD_PSE4 = pse4-synth pse4-views pse4-power-sources pse4-timing
 
-pse4-signoff: pse4-synth pse4-final pse4-power-sources pse4-timing
+pse4-signoff: $(SIGNOFF_BUILD_PSE4)
+	$(MAKE) --no-print-directory pse4-signoff-run
+
+pse4-signoff-run:
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	signoff run signoff/pse4.toml -j $(PSE4_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pse4 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory pse4-checks || status=1; \
+	$(MAKE) --no-print-directory pse4-checks-run || status=1; \
 	exit $$status

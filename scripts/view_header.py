@@ -2,12 +2,13 @@
 # ----------------------------------------------------------------------
 # view_header.py  Generated-file header of a hand-off view
 # ----------------------------------------------------------------------
-"""usage: view_header.py --database ODB [--source FILE] VIEW
+"""usage: view_header.py --database ODB [--target NAME] [--source FILE] VIEW
 
 Writes VIEW (or rewrites it in place) with the project's header in place
 of the comment lines that the writing tool put at its top. The header
 holds no date or absolute path, so a view built again from the same
-database equals the committed copy.
+database equals the committed copy. NAME is the make target that
+builds the view (views unless given).
 """
 
 import argparse
@@ -55,12 +56,12 @@ def strip_tool_header(lines, block_comment):
     return lines[index:]
 
 
-def header(name, database, block_comment):
+def header(name, database, target, block_comment):
     title, note = describe(name)
     body = [
         f"{name}  {title}",
         None,
-        "Generated file, do not edit. Written by make views",
+        f"Generated file, do not edit. Written by make {target}",
         "(flow/views.tcl, scripts/view_header.py) from the routed",
         f"database {database}.",
     ]
@@ -94,6 +95,7 @@ def wrap(text, width):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--database", required=True)
+    parser.add_argument("--target", default="views")
     parser.add_argument("--source")
     parser.add_argument("view")
     args = parser.parse_args()
@@ -112,7 +114,7 @@ def main():
         sys.exit(f"view_header: {source} holds nothing but comments")
 
     temporary = view.with_name(view.name + ".tmp")
-    temporary.write_text("".join(header(view.name, args.database, block_comment) + content))
+    temporary.write_text("".join(header(view.name, args.database, args.target, block_comment) + content))
     temporary.replace(view)
 
 

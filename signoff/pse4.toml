@@ -92,6 +92,28 @@ to     = ["u_apb.apb_prdata"]
 reason = "loaded at the edge where ack rises and held until the next request, taken by pclk two edges after the synchronized ack is high"
 
 # ======================================================================
+# Committed views
+# ======================================================================
+
+# Written by make pse4-views from the final database, copied by make
+# pse4-views-commit
+[[rebuilt]]
+committed = "views_pse4/pse.lef"
+built     = "build/pse4/flow/views/pse.lef"
+
+[[rebuilt]]
+committed = "views_pse4/pse.*.lib"
+built     = "build/pse4/flow/views/pse.*.lib"
+
+[[rebuilt]]
+committed = "views_pse4/pse.func.sdc"
+built     = "build/pse4/flow/views/pse.func.sdc"
+
+[[rebuilt]]
+committed = "views_pse4/pse.shift.sdc"
+built     = "build/pse4/flow/views/pse.shift.sdc"
+
+# ======================================================================
 # Project faults
 # ======================================================================
 
