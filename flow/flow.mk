@@ -369,6 +369,49 @@ $(VIEWS_DIR)/pse.def: $(FLOW_DIR)/pse.final.def
 	cp $< $@
 
 # ======================================================================
+# GDS merged twice
+# ======================================================================
+
+# The flow's merge of the final database runs twice into a folder of its
+# own, each merge followed by the pin copy of pse.final.gds, on the build
+# as it stands. The two results must be equal bit for bit.
+GDS_TWICE_DIR = $(FLOW_DIR)/gds-twice
+
+gds_merge = $(FLOW_MAKE) FLOW_VARIANT=$(notdir $(FINAL_RESULTS)) LOG_DIR=$(abspath $(GDS_TWICE_DIR)) \
+            GDS_MERGED_FILE=$(abspath $(GDS_TWICE_DIR))/merged.$(1).gds do-gds-merged \
+            > $(GDS_TWICE_DIR)/merge.$(1).log 2>&1 || { tail -5 $(GDS_TWICE_DIR)/merge.$(1).log; exit 1; }
+gds_pins  = klayout -zz -rd in_gds=$(GDS_TWICE_DIR)/merged.$(1).gds -rd out_gds=$(GDS_TWICE_DIR)/pse.$(1).gds \
+            -r flow/gds_pins.py > $(GDS_TWICE_DIR)/pins.$(1).log 2>&1 || { tail -5 $(GDS_TWICE_DIR)/pins.$(1).log; exit 1; }
+gds_same  = cmp $(1) $(2) > $(GDS_TWICE_DIR)/cmp.log 2>&1
+
+.PHONY: gds-twice gds-twice-fault
+
+gds-twice:
+	@test -s $(FINAL_RESULTS)/6_final.def || { echo "gds-twice: no $(FINAL_RESULTS)/6_final.def, build the layout first"; exit 1; }
+	rm -rf $(GDS_TWICE_DIR)
+	mkdir -p $(GDS_TWICE_DIR)
+	$(call gds_merge,1)
+	$(call gds_merge,2)
+	$(call gds_pins,1)
+	$(call gds_pins,2)
+	@sha256sum $(GDS_TWICE_DIR)/pse.1.gds $(GDS_TWICE_DIR)/pse.2.gds $(FLOW_DIR)/pse.final.gds
+	@if $(call gds_same,$(GDS_TWICE_DIR)/pse.1.gds,$(GDS_TWICE_DIR)/pse.2.gds); then \
+	    echo "gds-twice: PASS, both merges give one GDS"; \
+	else echo "gds-twice: FAIL, $$(cat $(GDS_TWICE_DIR)/cmp.log)"; exit 1; fi
+
+# The comparison must fail on a copy of the second merge with one byte
+# changed in the middle
+gds-twice-fault:
+	@test -s $(GDS_TWICE_DIR)/pse.2.gds || { echo "gds-twice-fault: no $(GDS_TWICE_DIR)/pse.2.gds, run gds-twice first"; exit 1; }
+	python3 -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); data[len(data) // 2] ^= 1; \
+	            open(sys.argv[2], "wb").write(data)' $(GDS_TWICE_DIR)/pse.2.gds $(GDS_TWICE_DIR)/pse.changed.gds
+	@if $(call gds_same,$(GDS_TWICE_DIR)/pse.1.gds,$(GDS_TWICE_DIR)/pse.changed.gds); then \
+	    echo "gds-twice-fault: the changed byte was not found"; exit 1; fi
+	@grep -q " differ: " $(GDS_TWICE_DIR)/cmp.log || { cat $(GDS_TWICE_DIR)/cmp.log; exit 1; }
+	@echo "gds-twice-fault: $$(cat $(GDS_TWICE_DIR)/cmp.log)"
+	rm $(GDS_TWICE_DIR)/pse.changed.gds
+
+# ======================================================================
 # Sign-off
 # ======================================================================
 

@@ -203,3 +203,16 @@ pse4-signoff-run:
 	signoff run signoff/pse4.toml -j $(PSE4_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pse4 $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory pse4-checks-run || status=1; \
 	exit $$status
+
+# ======================================================================
+# Release 2.0
+# ======================================================================
+
+.PHONY: pse4-gds-twice pse4-gds-twice-fault
+
+# Two merges of the final database, on the build as it stands
+pse4-gds-twice:
+	$(PSE4_MAKE) gds-twice
+
+pse4-gds-twice-fault:
+	$(PSE4_MAKE) gds-twice-fault
