@@ -145,26 +145,100 @@ ci-pse4: pse4-synth
 	signoff run signoff/pse4.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/pse4-function
 
 # ======================================================================
-# Release
+# Levels
 # ======================================================================
 
 include flow/handoff.mk
 -include flow_eco1/eco1.mk
+-include pse4/pse4.mk
+-include pse4/analysis.mk
 
-# The whole sign-off of 1.0 and 1.1 with the release bars, then the
-# hand-off folder of release 1.1 from the changed database, written even
-# after a failed run because its manifest carries the verdict. The release
-# compares its figures with the committed record, which a run of its own
-# writes (make record).
-.PHONY: release record
+# ======================================================================
+# Sign-off of every level
+# ======================================================================
+
+# Release 1.0, its 1.1 ECO and pse4 are rebuilt from the checkout, each
+# judged by its own sign-off run and the project's checks on its layout.
+# The layouts and views are built first, the 1.0 block and its ECO beside
+# pse4. The runs then go side by side, SIGNOFF_LEVELS at a time, with
+# SIGNOFF_JOBS jobs each for 1.0 and 1.1 and PSE4_SIGNOFF_JOBS for pse4.
+SIGNOFF_LEVELS = 3
+
+.PHONY: signoff signoff-build signoff-build-1.x signoff-build-pse4 release record
+
+signoff: signoff-build
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j $(SIGNOFF_LEVELS) --output-sync=recurse \
+	    signoff-1.0-run eco1-signoff-run pse4-signoff-run || status=1; \
+	exit $$status
+
+# Each chain runs one step at a time, because its steps share files that
+# make does not see
+signoff-build: kit
+	$(MAKE) --no-print-directory -j 2 --output-sync=recurse signoff-build-1.x signoff-build-pse4
+
+signoff-build-1.x:
+	$(MAKE) --no-print-directory -j 1 $(SIGNOFF_BUILD_1.0) $(SIGNOFF_BUILD_1.1)
+
+signoff-build-pse4:
+	$(MAKE) --no-print-directory -j 1 $(SIGNOFF_BUILD_PSE4)
+
+# A run with --record rewrites runs/signoff.csv as it ends, so the levels
+# are recorded one after another
+record:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record SIGNOFF_LEVELS=1
+
+# ======================================================================
+# Release 2.0
+# ======================================================================
+
+# The sign-off of every level with the release bars, the rebuilt 1.0 and
+# 1.1 layouts against their committed manifests and the pse4 GDS merged
+# twice, then the hand-off folders of 1.1 and 2.0. Both are written even
+# after a failed run, because their manifests carry the verdict. The 2.0
+# manifest is copied to runs/, and those of 1.0 and 1.1 stay as committed.
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory -k check-release-manifests check-release-manifests-fault \
+	    pse4-gds-twice pse4-gds-twice-fault || status=1; \
 	$(MAKE) --no-print-directory $(ECO1_VARS) check-handoff-fault handoff || exit 1; \
-	cp build/handoff-1.1/manifest.txt runs/release-1.1.manifest.txt; \
+	$(MAKE) --no-print-directory pse4-handoff || exit 1; \
+	cp $(PSE4_HANDOFF_DIR)/manifest.txt runs/release-2.0.manifest.txt; \
 	exit $$status
 
-record:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record
--include pse4/pse4.mk
--include pse4/analysis.mk
+# ======================================================================
+# Rebuilt releases against their manifests
+# ======================================================================
+
+# The final DEF, netlist and GDS of 1.0 and 1.1 on the build as it
+# stands. The GDS of the 1.0 manifest held the time of its merge and
+# can't be made again, so the checksum that its database has given since
+# run gds-001 stands in for it.
+RELEASE_CHECKSUMS = python3 scripts/release_checksums.py
+RELEASE_1.0_GDS   = 65d19e40e179e63fe10c63758be9d79195f58b4653c95b3c9a89529bd196153c
+RELEASE_FAULT_DIR = build/release-fault
+
+.PHONY: check-release-manifests check-release-manifests-fault
+
+check-release-manifests:
+	@status=0; \
+	$(RELEASE_CHECKSUMS) runs/release-1.0.manifest.txt \
+	    --instead pse.gds=$(RELEASE_1.0_GDS) "the GDS without merge times, run gds-001" \
+	    pse.def=$(FLOW_DIR)/pse.final.def pse.v=$(FLOW_DIR)/pse.final.v pse.gds=$(FLOW_DIR)/pse.final.gds \
+	    || status=1; \
+	$(RELEASE_CHECKSUMS) runs/release-1.1.manifest.txt \
+	    pse.def=$(ECO1_DIR)/pse.final.def pse.v=$(ECO1_DIR)/pse.final.v pse.gds=$(ECO1_DIR)/pse.final.gds \
+	    || status=1; \
+	exit $$status
+
+# The check must fail on a 1.0 netlist with one line added
+check-release-manifests-fault:
+	@test -s $(FLOW_DIR)/pse.final.v || { echo "check-release-manifests-fault: no $(FLOW_DIR)/pse.final.v"; exit 1; }
+	mkdir -p $(RELEASE_FAULT_DIR)
+	cp $(FLOW_DIR)/pse.final.v $(RELEASE_FAULT_DIR)/pse.v
+	echo "// added line" >> $(RELEASE_FAULT_DIR)/pse.v
+	@if $(RELEASE_CHECKSUMS) runs/release-1.0.manifest.txt pse.v=$(RELEASE_FAULT_DIR)/pse.v \
+	    > $(RELEASE_FAULT_DIR)/checksums.log 2>&1; then \
+	    echo "check-release-manifests-fault: the changed netlist was not found"; exit 1; fi
+	@grep "^DIFFERS" $(RELEASE_FAULT_DIR)/checksums.log

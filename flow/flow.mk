@@ -418,22 +418,30 @@ gds-twice-fault:
 # Every result is rebuilt from the checkout, the sign-off command judges
 # the routed block, and the project's own checks cover the rest. Every
 # check runs, and the target fails if any of them failed.
-SIGNOFF_JOBS  = 8
+SIGNOFF_JOBS  = 4
 SIGNOFF_FLAGS =
 SCAN_DIR      = build/scan
 SCAN_SIMULATE ?= tools/simulate.sh
 
-.PHONY: signoff signoff-checks check-final-layout check-clock check-clock-fault check-scan check-scan-fault \
-        check-reset-states check-reset-states-fault
+.PHONY: signoff-1.0 signoff-1.0-run signoff-checks check-final-layout check-clock check-clock-fault check-scan \
+        check-scan-fault check-reset-states check-reset-states-fault
 
 # The bump feed points follow the floorplan's M9 straps, so they are
 # written again first; a change shows in the checkout. The views are
 # built first because the run compares them with the committed ones.
-signoff: views power-sources final-timing
+SIGNOFF_BUILD_1.0 = views power-sources final-timing
+
+signoff-1.0: $(SIGNOFF_BUILD_1.0)
+	$(MAKE) --no-print-directory signoff-1.0-run
+
+# The run and the checks on the build as it stands. The checks go one at
+# a time, even under make -j, because the reset run and its fault share
+# build/tb.
+signoff-1.0-run:
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	signoff run signoff/pse.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pse $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	$(MAKE) --no-print-directory -j 1 -k signoff-checks || status=1; \
 	exit $$status
 
 signoff-checks: check-final-layout check-clock check-clock-fault check-scan check-scan-fault \

@@ -120,8 +120,8 @@ ECO1_MAKE = $(MAKE) --no-print-directory $(ECO1_VARS)
 
 ECO1_VIEWS_COMMITTED = views_eco1
 
-.PHONY: eco1-views eco1-views-commit eco1-timing eco1-picture eco1-signoff eco1-checks eco1-reset-states \
-        eco1-unit eco1-equivalence ci-eco1
+.PHONY: eco1-views eco1-views-commit eco1-timing eco1-picture eco1-signoff eco1-signoff-run eco1-checks \
+        eco1-reset-states eco1-unit eco1-equivalence ci-eco1
 
 eco1-views: eco1
 	$(ECO1_MAKE) $(subst $(VIEWS_DIR),$(ECO1_DIR)/views,$(VIEW_FILES))
@@ -151,11 +151,16 @@ eco1-picture: eco1
 
 # The change's own configuration, then the project's checks on its
 # layout and its patched sources
-eco1-signoff: eco1-synth eco1-views power-sources eco1-timing
+SIGNOFF_BUILD_1.1 = eco1-synth eco1-views power-sources eco1-timing
+
+eco1-signoff: $(SIGNOFF_BUILD_1.1)
+	$(MAKE) --no-print-directory eco1-signoff-run
+
+eco1-signoff-run:
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	signoff run signoff/pse_eco1.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pse_eco1 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k eco1-checks || status=1; \
+	$(MAKE) --no-print-directory -j 1 -k eco1-checks || status=1; \
 	exit $$status
 
 eco1-checks: eco1-reset-states eco1-unit
@@ -167,9 +172,6 @@ eco1-reset-states: eco1-sources
 
 eco1-unit: eco1-sources
 	RTL_DIR=$(abspath $(ECO1_SRC)/rtl) BUILD_DIR=$(abspath $(ECO1_DIR)/unit) bash $(ECO1_SRC)/tests/unit/run.sh
-
-# The 1.0 sign-off runs the change's sign-off among its checks
-signoff-checks: eco1-signoff
 
 # ======================================================================
 # Continuous integration

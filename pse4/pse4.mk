@@ -201,14 +201,20 @@ pse4-signoff-run:
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	signoff run signoff/pse4.toml -j $(PSE4_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pse4 $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory pse4-checks-run || status=1; \
+	$(MAKE) --no-print-directory -j 1 pse4-checks-run || status=1; \
 	exit $$status
 
 # ======================================================================
 # Release 2.0
 # ======================================================================
 
-.PHONY: pse4-gds-twice pse4-gds-twice-fault
+.PHONY: pse4-handoff pse4-gds-twice pse4-gds-twice-fault
+
+# The 1.0 hand-off rule on pse4's final database, views and sign-off run
+PSE4_HANDOFF_DIR = build/handoff-2.0
+
+pse4-handoff:
+	$(PSE4_MAKE) HANDOFF_DIR=$(PSE4_HANDOFF_DIR) HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/pse4 handoff
 
 # Two merges of the final database, on the build as it stands
 pse4-gds-twice:
