@@ -159,8 +159,9 @@ include flow/handoff.mk
 
 # Release 1.0, its 1.1 ECO and pse4 are rebuilt from the checkout, each
 # judged by its own sign-off run and the project's checks on its layout.
-# The layouts and views are built first, the 1.0 block and its ECO beside
-# pse4. The runs then go side by side, SIGNOFF_LEVELS at a time, with
+# The layouts are built first, the 1.0 block and its ECO beside pse4,
+# each with VIEW_JOBS view and TIMING_JOBS timing sessions side by side.
+# The runs then go side by side, SIGNOFF_LEVELS at a time, with
 # SIGNOFF_JOBS jobs each for 1.0 and 1.1 and PSE4_SIGNOFF_JOBS for pse4.
 SIGNOFF_LEVELS = 3
 

@@ -143,12 +143,13 @@ $(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(ECO_DIR)/route.spef fl
 # the timer that sign-off runs
 TIMING_DIR   = $(FLOW_DIR)/timing
 TIMING_RUNS  = func.slow func.fast func.typical shift.slow shift.fast
+TIMING_JOBS  = 5
 timing_libs  = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_$(1)_*.lib* $(LIB_DIR)/asap7sc7p5t_*_SLVT_$(1)_*.lib* \
                                  $(LIB_DIR)/asap7sc7p5t_*_RVT_$(1)_*.lib*)) $(LIB_DIR)/fakeram_256x64.lib
 
 .PHONY: final-timing timing-figures
 final-timing: final
-	$(MAKE) --no-print-directory timing-figures
+	$(MAKE) --no-print-directory -j $(TIMING_JOBS) timing-figures
 
 timing-figures: $(foreach run,$(TIMING_RUNS),$(TIMING_DIR)/$(run).figures)
 	@for run in $(TIMING_RUNS); do echo "$$run: $$(tr '\n' ' ' < $(TIMING_DIR)/$$run.figures)"; done
@@ -299,9 +300,11 @@ run-row:
 # ======================================================================
 
 # Each corner is timed in a session of its own, so that no view takes
-# another corner's delays. The SRAM's typical view serves every corner.
+# another corner's delays, and the sessions go side by side. The SRAM's
+# typical view serves every corner.
 VIEWS_DIR = build/views
 VIEW_CORNERS = slow fast typical
+VIEW_JOBS = 4
 view_tag  = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 view_libs = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_$(call view_tag,$(1))_*.lib* \
                               $(LIB_DIR)/asap7sc7p5t_*_SLVT_$(call view_tag,$(1))_*.lib*)) \
@@ -323,7 +326,7 @@ VIEW_FILES = $(VIEWS_DIR)/pse.gds $(VIEWS_DIR)/pse.v $(VIEWS_DIR)/pse.def \
 
 .PHONY: views views-commit
 views: final
-	$(MAKE) --no-print-directory $(VIEW_FILES)
+	$(MAKE) --no-print-directory -j $(VIEW_JOBS) $(VIEW_FILES)
 	@ls -l $(VIEW_FILES) $(VIEWS_DIR)/*.spef
 
 # Copies the views just built over the committed ones, for a commit of
@@ -350,7 +353,10 @@ $(VIEWS_DIR)/pse.lef: $(VIEWS_DIR)/pse.slow.lib
 $(VIEWS_DIR)/pse.func.sdc: $(VIEWS_DIR)/pse.slow.lib scripts/view_header.py
 	$(VIEW_HEADER) --source $(VIEWS_DIR)/pse.func.slow.sdc $@
 
-$(VIEWS_DIR)/pse.shift.slow.sdc: $(FINAL_ODB) $(TIMING_DIR)/pse.spef $(VIEWS_DIR)/nodrive.shift.sdc flow/views.tcl
+# Both slow sessions copy the parasitics to pse.slow.spef and read them
+# back, so the shift session waits for the functional one
+$(VIEWS_DIR)/pse.shift.slow.sdc: $(FINAL_ODB) $(TIMING_DIR)/pse.spef $(VIEWS_DIR)/nodrive.shift.sdc flow/views.tcl \
+                                 | $(VIEWS_DIR)/pse.slow.lib
 	$(call view_run,slow,shift)
 
 $(VIEWS_DIR)/pse.shift.sdc: $(VIEWS_DIR)/pse.shift.slow.sdc scripts/view_header.py

@@ -124,7 +124,7 @@ ECO1_VIEWS_COMMITTED = views_eco1
         eco1-reset-states eco1-unit eco1-equivalence ci-eco1
 
 eco1-views: eco1
-	$(ECO1_MAKE) $(subst $(VIEWS_DIR),$(ECO1_DIR)/views,$(VIEW_FILES))
+	$(ECO1_MAKE) -j $(VIEW_JOBS) $(subst $(VIEWS_DIR),$(ECO1_DIR)/views,$(VIEW_FILES))
 
 eco1-views-commit: eco1-views
 	mkdir -p $(ECO1_VIEWS_COMMITTED)
@@ -132,7 +132,7 @@ eco1-views-commit: eco1-views
 	@git status --short $(ECO1_VIEWS_COMMITTED)/
 
 eco1-timing: eco1
-	$(ECO1_MAKE) timing-figures
+	$(ECO1_MAKE) -j $(TIMING_JOBS) timing-figures
 
 # The whole block, and the quadrant of the change with its cells
 # highlighted

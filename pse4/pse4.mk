@@ -96,7 +96,7 @@ pse4-final: pse4-place
 
 # One session for each mode and corner, side by side
 pse4-timing: pse4-final
-	$(PSE4_MAKE) -j 5 timing-figures
+	$(PSE4_MAKE) -j $(TIMING_JOBS) timing-figures
 
 pse4-hold-report: pse4-final
 	$(PSE4_MAKE) hold-report
@@ -108,13 +108,12 @@ pse4-hold-report: pse4-final
 # The 1.0 view rules on pse4's final database, one timing session for
 # each corner and mode, side by side. The LEF, Liberty and SDC files are
 # committed under views_pse4/.
-PSE4_VIEW_JOBS       = 4
 PSE4_VIEWS_COMMITTED = views_pse4
 
 .PHONY: pse4-views pse4-views-commit
 
 pse4-views: pse4-final
-	$(PSE4_MAKE) -j $(PSE4_VIEW_JOBS) $(subst $(VIEWS_DIR),$(PSE4_VIEWS),$(VIEW_FILES))
+	$(PSE4_MAKE) -j $(VIEW_JOBS) $(subst $(VIEWS_DIR),$(PSE4_VIEWS),$(VIEW_FILES))
 	@ls -l $(subst $(VIEWS_DIR),$(PSE4_VIEWS),$(VIEW_FILES)) $(PSE4_VIEWS)/*.spef
 
 pse4-views-commit: pse4-views
