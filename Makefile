@@ -163,14 +163,16 @@ include flow/handoff.mk
 # each with VIEW_JOBS view and TIMING_JOBS timing sessions side by side.
 # The runs then go side by side, SIGNOFF_LEVELS at a time, with
 # SIGNOFF_JOBS jobs each for 1.0 and 1.1 and PSE4_SIGNOFF_JOBS for pse4.
-SIGNOFF_LEVELS = 3
+# pse4, the longest, starts first. Its run alone peaked at 19 GB with 4
+# jobs, so two levels at a time leave room on a machine of 47 GB.
+SIGNOFF_LEVELS = 2
 
 .PHONY: signoff signoff-build signoff-build-1.x signoff-build-pse4 release record
 
 signoff: signoff-build
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j $(SIGNOFF_LEVELS) --output-sync=recurse \
-	    signoff-1.0-run eco1-signoff-run pse4-signoff-run || status=1; \
+	    pse4-signoff-run signoff-1.0-run eco1-signoff-run || status=1; \
 	exit $$status
 
 # Each chain runs one step at a time, because its steps share files that
