@@ -143,12 +143,13 @@ $(ECO_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_route.odb $(ECO_DIR)/route.spef fl
 # the timer that sign-off runs
 TIMING_DIR   = $(FLOW_DIR)/timing
 TIMING_RUNS  = func.slow func.fast func.typical shift.slow shift.fast
+TIMING_JOBS  = 5
 timing_libs  = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_$(1)_*.lib* $(LIB_DIR)/asap7sc7p5t_*_SLVT_$(1)_*.lib* \
                                  $(LIB_DIR)/asap7sc7p5t_*_RVT_$(1)_*.lib*)) $(LIB_DIR)/fakeram_256x64.lib
 
 .PHONY: final-timing timing-figures
 final-timing: final
-	$(MAKE) --no-print-directory timing-figures
+	$(MAKE) --no-print-directory -j $(TIMING_JOBS) timing-figures
 
 timing-figures: $(foreach run,$(TIMING_RUNS),$(TIMING_DIR)/$(run).figures)
 	@for run in $(TIMING_RUNS); do echo "$$run: $$(tr '\n' ' ' < $(TIMING_DIR)/$$run.figures)"; done
@@ -299,9 +300,11 @@ run-row:
 # ======================================================================
 
 # Each corner is timed in a session of its own, so that no view takes
-# another corner's delays. The SRAM's typical view serves every corner.
+# another corner's delays, and the sessions go side by side. The SRAM's
+# typical view serves every corner.
 VIEWS_DIR = build/views
 VIEW_CORNERS = slow fast typical
+VIEW_JOBS = 4
 view_tag  = $(if $(filter slow,$(1)),SS,$(if $(filter fast,$(1)),FF,TT))
 view_libs = $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_LVT_$(call view_tag,$(1))_*.lib* \
                               $(LIB_DIR)/asap7sc7p5t_*_SLVT_$(call view_tag,$(1))_*.lib*)) \
@@ -312,9 +315,10 @@ view_run  = VIEW_CORNER=$(1) VIEW_MODE=$(2) VIEW_SDC=$(VIEWS_DIR)/nodrive.$(2).s
             $(PNR_EXE) -exit -no_init -threads $(FLOW_CORES) flow/views.tcl \
             > $(VIEWS_DIR)/views_$(2)_$(1).log 2>&1 || { tail -5 $(VIEWS_DIR)/views_$(2)_$(1).log; exit 1; }
 
-# The small views carry a header that names their database and scripts,
-# and are committed under views/
-VIEW_HEADER     = python3 scripts/view_header.py --database $(FINAL_ODB)
+# The small views carry a header that names their database, scripts and
+# target, and are committed under views/
+VIEW_TARGET    ?= views
+VIEW_HEADER     = python3 scripts/view_header.py --database $(FINAL_ODB) --target $(VIEW_TARGET)
 COMMITTED_VIEWS = pse.lef $(foreach corner,$(VIEW_CORNERS),pse.$(corner).lib) pse.func.sdc pse.shift.sdc
 
 VIEW_FILES = $(VIEWS_DIR)/pse.gds $(VIEWS_DIR)/pse.v $(VIEWS_DIR)/pse.def \
@@ -322,7 +326,7 @@ VIEW_FILES = $(VIEWS_DIR)/pse.gds $(VIEWS_DIR)/pse.v $(VIEWS_DIR)/pse.def \
 
 .PHONY: views views-commit
 views: final
-	$(MAKE) --no-print-directory $(VIEW_FILES)
+	$(MAKE) --no-print-directory -j $(VIEW_JOBS) $(VIEW_FILES)
 	@ls -l $(VIEW_FILES) $(VIEWS_DIR)/*.spef
 
 # Copies the views just built over the committed ones, for a commit of
@@ -349,7 +353,10 @@ $(VIEWS_DIR)/pse.lef: $(VIEWS_DIR)/pse.slow.lib
 $(VIEWS_DIR)/pse.func.sdc: $(VIEWS_DIR)/pse.slow.lib scripts/view_header.py
 	$(VIEW_HEADER) --source $(VIEWS_DIR)/pse.func.slow.sdc $@
 
-$(VIEWS_DIR)/pse.shift.slow.sdc: $(FINAL_ODB) $(TIMING_DIR)/pse.spef $(VIEWS_DIR)/nodrive.shift.sdc flow/views.tcl
+# Both slow sessions copy the parasitics to pse.slow.spef and read them
+# back, so the shift session waits for the functional one
+$(VIEWS_DIR)/pse.shift.slow.sdc: $(FINAL_ODB) $(TIMING_DIR)/pse.spef $(VIEWS_DIR)/nodrive.shift.sdc flow/views.tcl \
+                                 | $(VIEWS_DIR)/pse.slow.lib
 	$(call view_run,slow,shift)
 
 $(VIEWS_DIR)/pse.shift.sdc: $(VIEWS_DIR)/pse.shift.slow.sdc scripts/view_header.py
@@ -368,28 +375,79 @@ $(VIEWS_DIR)/pse.def: $(FLOW_DIR)/pse.final.def
 	cp $< $@
 
 # ======================================================================
+# GDS merged twice
+# ======================================================================
+
+# The flow's merge of the final database runs twice into a folder of its
+# own, each merge followed by the pin copy of pse.final.gds, on the build
+# as it stands. The two results must be equal bit for bit.
+GDS_TWICE_DIR = $(FLOW_DIR)/gds-twice
+
+gds_merge = $(FLOW_MAKE) FLOW_VARIANT=$(notdir $(FINAL_RESULTS)) LOG_DIR=$(abspath $(GDS_TWICE_DIR)) \
+            GDS_MERGED_FILE=$(abspath $(GDS_TWICE_DIR))/merged.$(1).gds do-gds-merged \
+            > $(GDS_TWICE_DIR)/merge.$(1).log 2>&1 || { tail -5 $(GDS_TWICE_DIR)/merge.$(1).log; exit 1; }
+gds_pins  = klayout -zz -rd in_gds=$(GDS_TWICE_DIR)/merged.$(1).gds -rd out_gds=$(GDS_TWICE_DIR)/pse.$(1).gds \
+            -r flow/gds_pins.py > $(GDS_TWICE_DIR)/pins.$(1).log 2>&1 || { tail -5 $(GDS_TWICE_DIR)/pins.$(1).log; exit 1; }
+gds_same  = cmp $(1) $(2) > $(GDS_TWICE_DIR)/cmp.log 2>&1
+
+.PHONY: gds-twice gds-twice-fault
+
+gds-twice:
+	@test -s $(FINAL_RESULTS)/6_final.def || { echo "gds-twice: no $(FINAL_RESULTS)/6_final.def, build the layout first"; exit 1; }
+	rm -rf $(GDS_TWICE_DIR)
+	mkdir -p $(GDS_TWICE_DIR)
+	$(call gds_merge,1)
+	$(call gds_merge,2)
+	$(call gds_pins,1)
+	$(call gds_pins,2)
+	@sha256sum $(GDS_TWICE_DIR)/pse.1.gds $(GDS_TWICE_DIR)/pse.2.gds $(FLOW_DIR)/pse.final.gds
+	@if $(call gds_same,$(GDS_TWICE_DIR)/pse.1.gds,$(GDS_TWICE_DIR)/pse.2.gds); then \
+	    echo "gds-twice: PASS, both merges give one GDS"; \
+	else echo "gds-twice: FAIL, $$(cat $(GDS_TWICE_DIR)/cmp.log)"; exit 1; fi
+
+# The comparison must fail on a copy of the second merge with one byte
+# changed in the middle
+gds-twice-fault:
+	@test -s $(GDS_TWICE_DIR)/pse.2.gds || { echo "gds-twice-fault: no $(GDS_TWICE_DIR)/pse.2.gds, run gds-twice first"; exit 1; }
+	python3 -c 'import sys; data = bytearray(open(sys.argv[1], "rb").read()); data[len(data) // 2] ^= 1; \
+	            open(sys.argv[2], "wb").write(data)' $(GDS_TWICE_DIR)/pse.2.gds $(GDS_TWICE_DIR)/pse.changed.gds
+	@if $(call gds_same,$(GDS_TWICE_DIR)/pse.1.gds,$(GDS_TWICE_DIR)/pse.changed.gds); then \
+	    echo "gds-twice-fault: the changed byte was not found"; exit 1; fi
+	@grep -q " differ: " $(GDS_TWICE_DIR)/cmp.log || { cat $(GDS_TWICE_DIR)/cmp.log; exit 1; }
+	@echo "gds-twice-fault: $$(cat $(GDS_TWICE_DIR)/cmp.log)"
+	rm $(GDS_TWICE_DIR)/pse.changed.gds
+
+# ======================================================================
 # Sign-off
 # ======================================================================
 
 # Every result is rebuilt from the checkout, the sign-off command judges
 # the routed block, and the project's own checks cover the rest. Every
 # check runs, and the target fails if any of them failed.
-SIGNOFF_JOBS  = 8
+SIGNOFF_JOBS  = 4
 SIGNOFF_FLAGS =
 SCAN_DIR      = build/scan
 SCAN_SIMULATE ?= tools/simulate.sh
 
-.PHONY: signoff signoff-checks check-final-layout check-clock check-clock-fault check-scan check-scan-fault \
-        check-reset-states check-reset-states-fault
+.PHONY: signoff-1.0 signoff-1.0-run signoff-checks check-final-layout check-clock check-clock-fault check-scan \
+        check-scan-fault check-reset-states check-reset-states-fault
 
 # The bump feed points follow the floorplan's M9 straps, so they are
 # written again first; a change shows in the checkout. The views are
 # built first because the run compares them with the committed ones.
-signoff: views power-sources final-timing
+SIGNOFF_BUILD_1.0 = views power-sources final-timing
+
+signoff-1.0: $(SIGNOFF_BUILD_1.0)
+	$(MAKE) --no-print-directory signoff-1.0-run
+
+# The run and the checks on the build as it stands. The checks go one at
+# a time, even under make -j, because the reset run and its fault share
+# build/tb.
+signoff-1.0-run:
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
 	signoff run signoff/pse.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pse $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory -k signoff-checks || status=1; \
+	$(MAKE) --no-print-directory -j 1 -k signoff-checks || status=1; \
 	exit $$status
 
 signoff-checks: check-final-layout check-clock check-clock-fault check-scan check-scan-fault \
