@@ -20,7 +20,9 @@ the specification (doc/spec.rst).
 Every figure below comes from run release-1.0, the release build and
 sign-off run recorded in runs/release-1.0.rst, unless another run is named.
 Release 1.1 changes two registers by an ECO on the same layout, and section
-11 gives what that changes for the chip.
+11 gives what that changes for the chip. Release 2.0 is the four-lane
+derivative ``pse4``, a block of its own, and section 12 gives what it
+changes.
 
 2 Hand-off views
 ================
@@ -422,3 +424,86 @@ Timing                 Worst setup +42.9 ps at SS and worst hold +4.6 ps at FF,
 
 The block's other figures and every other section of these notes hold for
 release 1.1 as written.
+
+12 Release 2.0
+==============
+
+Release 2.0 is ``pse4``, the 1.1 function at four lanes, with its own
+outline, netlist and layout (specification, section 12). Its hand-off
+folder is ``build/handoff-2.0/`` and its committed views are in
+``views_pse4/``. Its figures come from run release-2.0 unless another run
+is named. The changes that the chip sees are listed below.
+
+=====================  ==========================================================
+Item                   Change from 1.1
+=====================  ==========================================================
+Outline                225.828 x 188.190 um (42,498.6 um2, 1.2:1), 9.7 um
+                       wider and 8.1 um taller, with the core 1.08 um inside
+                       each edge and the same 25 x 25 um keep-out in the
+                       north-east corner. The LEF draws it.
+Pins                   The same sides and layers as 1.1. The stretches move
+                       with the larger outline. The pin centres lie at
+                       y 45.9 to 80.5 um on the west edge (``cand_*``, 260
+                       pins), y 68.6 to 82.4 um on the east edge (``dec_*``,
+                       66), x 92.1 to 131.4 um on the north edge
+                       (``ctxld_*``, ``ctxst_*``, 276) and x 91.1 to
+                       134.7 um on the south edge (APB, clocks, resets and
+                       scan, 131, four more for the two extra chains).
+Registers              ``ID`` reads ``0x5053_0204`` (version 2, four lanes).
+                       Every other register is that of 1.1.
+Rate                   Two single-row symbols a cycle on warm rows, at least
+                       1,992 per 1,000 cycles. With a decide every eight
+                       branches of 100 records the rate is 1,769, and a
+                       depth-first search runs at 345 (specification, section
+                       12.6, which gives the cycles lost at each decide).
+Scan                   22 chains on ``scan_in[21:0]`` and ``scan_out[21:0]``.
+                       Chains 0 to 20 hold the 11,085 ``clk`` flops, 525 to 528
+                       each, and chain 21 holds the 70 ``pclk`` flops. Scan
+                       patterns of 1.x do not fit and must be generated for
+                       this netlist.
+Power and IR           90.6 mW at the workload (39.2 us of the testbench's
+                       ``workload`` run), of which 73.7 mW in the SRAMs, 4.3 mW
+                       in the clock network, 9.3 mW in registers, 3.3 mW in
+                       logic and 2.4 mW leakage. Static drop 5.72 mV (0.82%)
+                       on VDD and 9.97 mV (1.42%) on VSS, which is 41% and 71%
+                       of the block's 2% limit. The grid is fed at 141 VDD
+                       and 99 VSS points under the same bump pattern as 1.x,
+                       listed in ``pse4/power_sources.toml``.
+Timing                 Worst setup +64.4 ps at SS and worst hold +3.9 ps at FF
+                       in ``func``, +4.8 ps in ``shift``.
+=====================  ==========================================================
+
+The insertion delay of ``pse4`` is given below at each corner, from the
+project's clock report on the sign-off extraction. The ``clk`` tree has
+11,087 register sinks and 18 SRAM clock pins, and ``pclk`` has 74
+register sinks.
+
+=========  =====================================  ==========================
+Corner     ``clk`` registers, min / mean / max    ``pclk`` registers, mean
+=========  =====================================  ==========================
+SS         249.8 / 261.4 / 278.0 ps               64.8 ps
+FF         142.6 / 151.2 / 162.3 ps               35.3 ps
+TT         181.5 / 190.9 / 203.0 ps               46.0 ps
+=========  =====================================  ==========================
+
+The 879 ``clk`` port registers lie within 10.6 ps of their own mean at SS
+(258.8 ps), 4.9 ps at FF and 6.8 ps at TT, and the 64 ``pclk`` port
+registers within 0.7 ps. The sign-off command measures the spread against
+the mean arrival of every ``clk`` register, the reference of the port
+budgets, and reads 9.0 ps in ``func`` and 14.9 ps in ``shift``, whose port
+registers are the first and last flops of the scan chains. The limit is
+30 ps.
+
+The port budgets of section 5 are unchanged. The inputs meet hold at FF
+with +3.9 ps (``apb_pwdata``) after 959 hold cells at the input ports,
+of 3,006 in all (run pse4-route-002), and paths between registers with
++4.8 ps. A flat timing of the chip can read hold a few ps worse than the
+block alone, so the chip must time the block's inputs and outputs flat
+before it takes the views' hold figures as final, as for 1.x.
+
+The reset sequence of section 4 holds unchanged, since the reset
+synchronizers, the units' reset registers and the load phase after a core
+reset are those of 1.1. The producer rules of section 8 hold as well, with
+``LANES`` = 4 open branches at most. The estimates of section 10 hold for
+2.0, and its Liberty views are written in the same way, one session a
+corner from constraints without driving cells.

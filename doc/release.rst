@@ -12,10 +12,12 @@ Hitching-PSE release
 
 A release of the ``pse`` block is a hand-off folder. Every layout view in
 it is written from one routed database, and its timing and IR reports come
-from the sign-off run that judged that database. Release 1.1 is the folder
-``build/handoff-1.1/``, written from the database of the 1.1 ECO (section
-6). Release 1.0 was ``build/handoff/``, written from the 1.0 database,
-which ``make`` still builds. The files are listed below.
+from the sign-off run that judged that database. Release 2.0 is the folder
+``build/handoff-2.0/``, written from the database of the four-lane
+derivative ``pse4`` (section 7). Release 1.1 is ``build/handoff-1.1/``,
+written from the database of the 1.1 ECO (section 6), and release 1.0 was
+``build/handoff/``, written from the 1.0 database. ``make`` still builds
+all three. The files of each are listed below.
 
 =================================  ===================================================
 File                               Description
@@ -47,7 +49,8 @@ File                               Description
 =================================  ===================================================
 
 The LEF, Liberty and SDC files of 1.0 are also committed under
-``views/``, and those of 1.1 under ``views_eco1/``. Each sign-off run
+``views/``, those of 1.1 under ``views_eco1/`` and those of 2.0 under
+``views_pse4/``. Each sign-off run
 compares its own with the built ones, so a committed view that no longer
 matches the layout fails it. The layout flow's own timing
 and IR estimates are not part of the release.
@@ -62,20 +65,32 @@ A release is built from a clean checkout with::
 This runs ``make signoff`` with the release bars of the sign-off command
 (``--release``, under which no item may stay open and the main figures
 must lie within 2% of the committed record ``runs/signoff.csv``).
-``make signoff`` rebuilds the 1.0 block and the 1.1 ECO on it and runs the
-sign-off of both configurations (``signoff/pse.toml`` and
-``signoff/pse_eco1.toml``) with the project's checks on both layouts. The
-target then checks that the hand-off stops without a sign-off run
-(``make check-handoff-fault``), writes ``build/handoff-1.1/`` from the 1.1
-database and its sign-off run, and copies its manifest to
-``runs/release-1.1.manifest.txt``. A failed sign-off run or project check
-fails the target, but the folder is still written because its manifest
-carries the verdict.
+``make signoff`` rebuilds the 1.0 block, the 1.1 ECO on it and ``pse4``,
+the 1.x chain beside ``pse4``, and then runs the sign-off of the three
+configurations (``signoff/pse.toml``, ``signoff/pse_eco1.toml`` and
+``signoff/pse4.toml``), ``SIGNOFF_LEVELS`` (2) at a time with ``pse4``
+first, each followed by the project's checks on its layout. The target
+then compares the rebuilt 1.0 and 1.1 DEF, netlist and GDS with their
+committed manifests (``make check-release-manifests``, which fails on a
+changed netlist in its fault case), merges the ``pse4`` database twice and
+compares the two GDS files (``make pse4-gds-twice``, with a fault case of
+one changed byte), checks that the hand-off stops without a sign-off run,
+and writes ``build/handoff-1.1/`` and ``build/handoff-2.0/``. The 2.0
+manifest is copied to ``runs/release-2.0.manifest.txt``. The manifests of
+1.0 and 1.1 stay as committed. A failed sign-off run or check fails the
+target, but the folders are still written because their manifests carry
+the verdict.
+
+The 1.0 manifest's GDS (``080a92fc...``) held the time of its merge and
+can't be made again (section 4), so the comparison takes the checksum of
+run gds-001 in its place and says so.
 
 The sign-off command records figures only in a run of its own. After a
-change that moves them, ``make record`` runs the whole sign-off with
-``--record``, and ``runs/signoff.csv`` is committed before the release
-run.
+change that moves them, ``make record`` runs the whole sign-off of every
+level with ``--record``, one level after another because each run
+rewrites ``runs/signoff.csv``, and the file is committed before the
+release run. ``make pse4-signoff SIGNOFF_FLAGS=--record`` records
+``pse4`` alone.
 
 ``make handoff`` writes the folder alone from the build as it stands. It
 remakes views that are older than the database and nothing else. It
@@ -101,13 +116,16 @@ database, views and sign-off run of the change (``ECO1_VARS`` in
 
 After a new final layout the committed views are renewed with
 ``make views-commit``, which builds the views and copies them over
-``views/`` for a commit of their own, and ``make eco1-views-commit`` does
-the same for ``views_eco1/``.
+``views/`` for a commit of their own. ``make eco1-views-commit`` does
+the same for ``views_eco1/`` and ``make pse4-views-commit`` for
+``views_pse4/``.
 
 Release 1.0 was built by ``make release`` from a clean checkout of commit
 ``b675f41`` (run release-1.0), and passed: ``SIGNOFF PASS pse, release:
 31 passed; not applicable: frozen, antenna, levels``. From commit
-``6ac2561`` on, the same target writes the 1.1 hand-off instead.
+``6ac2561`` on, the same target wrote the 1.1 hand-off instead, and
+release 1.1 was built so (section 6). Release 2.0 adds ``pse4`` (section
+7).
 
 3 Manifest
 ==========
