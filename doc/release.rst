@@ -266,3 +266,48 @@ decide closes before its end record is not tested, because the RTL forms
 no cost for it. The 1.0 netlist's scan patterns do not fit chain 0 of
 1.1, which is one flop longer.
 
+
+7 Release 2.0
+=============
+
+Release 2.0 is the four-lane derivative ``pse4`` (specification, section
+12), a block with its own outline, netlist and layout. Its sign-off
+configuration is ``signoff/pse4.toml``, which includes its locked limits
+with the die area as a goal (42,480 to 42,520 um2), reads the patched RTL
+and bench through ``pse4/design.json``, and compares the committed views
+under ``views_pse4/`` with the rebuilt ones. Its hand-off folder
+``build/handoff-2.0/`` holds the files of section 1, written from the
+``pse4`` database by ``make pse4-handoff``, and its manifest is committed
+at ``runs/release-2.0.manifest.txt``.
+
+@REL20_RUN@
+
+===================  ====================================================================
+File                 SHA-256
+===================  ====================================================================
+@REL20_SUMS@
+===================  ====================================================================
+
+The known limits of section 5 hold for 2.0. Besides them, the items below
+limit its use.
+
+* The rate with a decide every eight branches of 100 records is 1,769
+  symbols per 1,000 cycles (``branch_rate_milli``), beside the locked
+  1,992 that holds between decides. A lane loses about 50 cycles at each
+  such decide: 6.4 because the lanes end before the decide's record, 28 in
+  the decide chain beyond a lane's two-cycle issue (12 of them required by
+  the data dependency), 3.3 for openings one every two cycles and 12.6 for
+  reads of B0 by the new branches (specification, section 12.6). A patch
+  that takes the rate to 1,843 was laid out but not signed off (run
+  pse4-route-003) and is not in 2.0.
+* A depth-first search runs at 345 symbols per 1,000 cycles, because the
+  eight pool banks hold four SPLIT ancestors and four candidates at the
+  8x8 level (specification, section 5).
+* Three mutants of ``pse4`` survive the sign-off command's draw (16, 96
+  and 102). Each was found not equivalent at its own unit, and unit tests
+  catch two of them, but whether any reaches the ports is judged by
+  reasoning only (run mutants-001).
+* The SRAMs have an abstract LEF and a typical-only Liberty view, so
+  timing, power and IR through them are estimates, as in 1.x.
+* The block has 22 scan chains, where 1.x has 20, so tester patterns of
+  1.x do not fit it.
