@@ -280,12 +280,32 @@ under ``views_pse4/`` with the rebuilt ones. Its hand-off folder
 ``pse4`` database by ``make pse4-handoff``, and its manifest is committed
 at ``runs/release-2.0.manifest.txt``.
 
-@REL20_RUN@
+Release 2.0 was built by ``make release`` from a clean checkout of commit
+``5dd5301`` with an empty build folder (run release-2.0, 113 minutes). The
+same run rebuilt 1.0 and 1.1, whose DEF, netlist and GDS equal their
+manifests, and signed off all three levels under the release bars::
+
+    SIGNOFF PASS pse: 30 passed; not applicable: lock, frozen, antenna, levels
+    SIGNOFF PASS pse4: 30 passed; not applicable: lock, frozen, antenna, levels
+    SIGNOFF PASS pse_eco1: 31 passed; not applicable: lock, antenna, levels
+
+``lock`` was not applicable in the clone, which has no locked limits
+beside it, and passed for each configuration in the working checkout of
+the same commit. Two merges of the ``pse4`` database gave one GDS. The
+manifest names commit ``5dd5301``, the verdict and the size and SHA-256 of
+each of the 30 files. The main ones are listed below.
 
 ===================  ====================================================================
 File                 SHA-256
 ===================  ====================================================================
-@REL20_SUMS@
+``pse.odb``          ``12eaa97bc61465dfa1bbd384d206a9f8752d9a114207f3a95cb1df957cd81f10``
+``pse.def``          ``1825c31236d1a8c6a6e4d15d397a58cafabba224ace8505e639ad8dce30b305f``
+``pse.gds``          ``0cbb9de04358ae4f3d0c6a6ea49a35baf68f8197dd5778dd3f3d49005133b755``
+``pse.v``            ``ae740d21194b5e8065a2b6c6a254df12adb9a7c70809b9fcc664f524c4a72208``
+``pse.lef``          ``0a63c84f89f270480d1c9fc585f823564d10586241b694f039f070df307257d8``
+``pse.slow.lib``     ``a337d947757231107d154baaccf576a5ced4dad16d12cf900d27653f901d1376``
+``pse.fast.lib``     ``b9f2ae04690c03bcd5c2ddb5fa633d775876fb6057fdcc8f06de9707ea3f434c``
+``pse.typical.lib``  ``18fb4ad176204af0ecbc429167cdf3bc33b2d5457901093f48348aaaac98984e``
 ===================  ====================================================================
 
 The known limits of section 5 hold for 2.0. Besides them, the items below
