@@ -36,3 +36,4 @@ pse4-route-002,1bc4a21,signoff,64.4,0.0,3.9,0,0,75935,23702.0,"make pse4-signoff
 pse4-rate-001,d29f7c8,synthesis,-81.4,-3079.7,,,,66308,21801.6,"decide patch: branch_rate_milli 1843 (1769 before), search_rate_milli 424 (345); 11176 flops; slack at synthesis with ideal clocks, worst on a lambda product"
 pse4-route-003,1bece56,global_route,54.5,0.0,2.9,2,,78861,,"decide patch; second global routing of the repaired netlist leaves 2 M4 edges over by one track"
 pse4-route-003,1bece56,signoff,64.3,0.0,4.2,2,0,75959,23762.3,"decide patch: SIGNOFF FAIL pse4, rtl check fails (1719 registers, B8 inputs) while the equivalence checker proves the synthesized netlist; 2508 hold cells; not released"
+release-2.0,5dd5301,signoff,64.4,0.0,3.9,0,0,75935,23702.0,"make release from a clean clone, 113 min: SIGNOFF PASS pse, pse4 and pse_eco1 under --release; 1.0 and 1.1 equal to their manifests; pse4 GDS 0cbb9de0 from two merges"
