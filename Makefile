@@ -142,7 +142,9 @@ ci-early: place
 	$(SIGNOFF) --early build/flow/pse.placed.def --out $(SIGNOFF_OUT)/early
 
 ci-pse4: pse4-synth
-	signoff run signoff/pse4.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/pse4-function
+	@$(PSE4_SOURCES_CHECK)
+	signoff run $(PSE4_CONFIG) -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/pse4-function
+	@$(PSE4_SOURCES_CHECK)
 
 # The surviving mutants' own proofs are left out: each comes out not
 # equivalent, as run mutants-001 records
@@ -197,35 +199,39 @@ record:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--record SIGNOFF_LEVELS=1
 
 # ======================================================================
-# Release 2.0
+# Release of the current level
 # ======================================================================
 
-# The sign-off of every level with the release bars, the rebuilt 1.0 and
-# 1.1 layouts against their committed manifests and the pse4 GDS merged
-# twice, then the hand-off folders of 1.1 and 2.0. Both are written even
-# after a failed run, because their manifests carry the verdict. The 2.0
-# manifest is copied to runs/, and those of 1.0 and 1.1 stay as committed.
+# The sign-off of every level with the release bars, then release 2.0
+# built again in its own folder, the rebuilt 1.0, 1.1 and 2.0 layouts
+# against their committed manifests, the pse4 GDS merged twice and the
+# fault cases of these checks, then the hand-off folders of 1.1 and of
+# pse4's current release. Both are written even after a failed run,
+# because their manifests carry the verdict. The manifest of the current
+# release is copied to runs/, and the earlier ones stay as committed.
 release:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
+	$(MAKE) --no-print-directory pse4-final PSE4_RELEASE=2.0 || status=1; \
 	$(MAKE) --no-print-directory -k check-release-manifests check-release-manifests-fault \
-	    pse4-gds-twice pse4-gds-twice-fault || status=1; \
+	    pse4-gds-twice pse4-gds-twice-fault pse4-sources-fault spef-unstamp-fault || status=1; \
 	$(MAKE) --no-print-directory $(ECO1_VARS) check-handoff-fault handoff || exit 1; \
 	$(MAKE) --no-print-directory pse4-handoff || exit 1; \
-	cp $(PSE4_HANDOFF_DIR)/manifest.txt runs/release-2.0.manifest.txt; \
+	cp $(PSE4_HANDOFF_DIR)/manifest.txt runs/release-$(PSE4_RELEASE).manifest.txt; \
 	exit $$status
 
 # ======================================================================
 # Rebuilt releases against their manifests
 # ======================================================================
 
-# The final DEF, netlist and GDS of 1.0 and 1.1 on the build as it
-# stands. The GDS of the 1.0 manifest held the time of its merge and
+# The final DEF, netlist and GDS of 1.0, 1.1 and 2.0 on the build as it
+# stands; 2.0 is built by make pse4-final PSE4_RELEASE=2.0. The GDS of the 1.0 manifest held the time of its merge and
 # can't be made again, so the checksum that its database has given since
 # run gds-001 stands in for it.
 RELEASE_CHECKSUMS = python3 scripts/release_checksums.py
 RELEASE_1.0_GDS   = 65d19e40e179e63fe10c63758be9d79195f58b4653c95b3c9a89529bd196153c
 RELEASE_FAULT_DIR = build/release-fault
+RELEASE_2.0_DIR   = build/pse4-2.0/flow
 
 .PHONY: check-release-manifests check-release-manifests-fault
 
@@ -238,6 +244,9 @@ check-release-manifests:
 	$(RELEASE_CHECKSUMS) runs/release-1.1.manifest.txt \
 	    pse.def=$(ECO1_DIR)/pse.final.def pse.v=$(ECO1_DIR)/pse.final.v pse.gds=$(ECO1_DIR)/pse.final.gds \
 	    || status=1; \
+	$(RELEASE_CHECKSUMS) runs/release-2.0.manifest.txt \
+	    pse.def=$(RELEASE_2.0_DIR)/pse.final.def pse.v=$(RELEASE_2.0_DIR)/pse.final.v \
+	    pse.gds=$(RELEASE_2.0_DIR)/pse.final.gds || status=1; \
 	exit $$status
 
 # The check must fail on a 1.0 netlist with one line added

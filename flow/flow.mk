@@ -115,7 +115,28 @@ TIMING_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
 extract_run = EXTRACT_LEFS="$(TIMING_LEFS)" EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) \
               EXTRACT_RC_TCL=$(KIT_DIR)/setRC.tcl EXTRACT_RULES=$(KIT_DIR)/rcx_patterns.rules \
               $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/extract.tcl > $(2).log 2>&1 \
-              || { tail -5 $(2).log; exit 1; }
+              || { tail -5 $(2).log; exit 1; }; \
+              $(SPEF_UNSTAMP) $(2)
+
+# The extraction writes the time of day into the SPEF header's *DATE
+# line. That line is rewritten to a fixed text, as the GDS is written
+# without merge times, so that a rebuild gives the same file. The check
+# fails unless exactly one such line was found among the header lines.
+SPEF_UNSTAMP = python3 scripts/spef_unstamp.py
+
+.PHONY: spef-unstamp-fault
+
+# A header without a *DATE line must stop it, and one with the line must
+# come out fixed
+spef-unstamp-fault:
+	mkdir -p build/spef-fault
+	printf '*SPEF "ieee 1481-1999"\n*DESIGN "pse"\n*VENDOR "none"\n*NAME_MAP\n' > build/spef-fault/nodate.spef
+	@if $(SPEF_UNSTAMP) build/spef-fault/nodate.spef; then \
+	    echo "spef-unstamp-fault: a header without *DATE passed"; exit 1; fi
+	printf '*SPEF "ieee 1481-1999"\n*DATE "00:00:01 Friday January 1, 2027"\n*NAME_MAP\n' > build/spef-fault/dated.spef
+	$(SPEF_UNSTAMP) build/spef-fault/dated.spef
+	grep -qx '\*DATE "not stamped"' build/spef-fault/dated.spef
+	@echo "spef-unstamp-fault: stopped on the header without *DATE"
 
 $(ECO_DIR)/route.def: $(FLOW_RESULTS)/5_route.odb flow/write_def.tcl
 	mkdir -p $(ECO_DIR)

@@ -1,8 +1,10 @@
 #!/usr/bin/env bash
 # ----------------------------------------------------------------------
-# sources.sh  Patched copy of the sources for an ECO
+# sources.sh  Patched copy of the sources for an ECO or a derivative
 # ----------------------------------------------------------------------
 # sources.sh FOLDER DESIGN_JSON "FOLDERS" PATCH...
+# The copy ends read-only, with SOURCES.sha256 naming its patches and the
+# checksum of each of its files, which scripts/sources_check.sh compares.
 set -euo pipefail
 
 out="$1"
@@ -10,7 +12,10 @@ design="$2"
 folders="$3"
 shift 3
 
-rm -rf "$out"
+if [ -e "$out" ]; then
+    chmod -R u+w "$out"
+    rm -rf "$out"
+fi
 mkdir -p "$out"
 for folder in $folders; do
     mkdir -p "$out/$(dirname "$folder")"
@@ -35,4 +40,12 @@ text = open(design).read().replace(prefix, "")
 json.loads(text)
 open(f"{out}/design.json", "w").write(text)
 SCRIPT
+
+# Patches and checksums, then no more writes
+{
+    echo "# patches: $*"
+    (cd "$out" && find . -path ./tools -prune -o -type f ! -name SOURCES.sha256 -print0 \
+        | LC_ALL=C sort -z | xargs -0 sha256sum)
+} > "$out/SOURCES.sha256"
+chmod -R a-w "$out"
 echo "sources: $out patched with $*"

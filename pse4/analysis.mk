@@ -6,10 +6,10 @@
 # run. The 1.0 figures are taken from the 1.0 build as it stands. Paths
 # are spelt out, because the layout rules may run in a sub-make whose
 # FLOW_DIR points at pse4.
-ANALYSIS_DIR     = build/pse4/analysis
+ANALYSIS_DIR     = $(PSE4_DIR)/analysis
 ANALYSIS_THREADS = 4
-PSE4_RESULTS    ?= build/pse4/flow/results/asap7/pse/base
-PSE4_NETLIST    ?= build/pse4/synth/pse.synth.v
+PSE4_RESULTS    ?= $(PSE4_DIR)/flow/results/asap7/pse/base
+PSE4_NETLIST    ?= $(PSE4_DIR)/synth/pse.synth.v
 RELEASE_RESULTS  = build/flow/results/asap7/pse/base
 RELEASE_NETLIST  = build/synth/pse.synth.v
 
@@ -142,15 +142,18 @@ pse4-sram-paths:
 # Breakdown of the cycles from a block's last record to the next block's
 # first write, for three record orders in both simulators
 pse4-rate: pse4-sources
-	bash tests/rate/run.sh
+	@$(PSE4_SOURCES_CHECK)
+	SOURCES=$(abspath $(PSE4_SRC)) BUILD_DIR=$(abspath $(PSE4_DIR))/rate bash tests/rate/run.sh
 
 # The breakdown must fail on a design whose decides never re-tag
 PSE4_RATE_FAULT = $(PSE4_DIR)/rate-fault
 
 pse4-rate-fault: pse4-sources
-	rm -rf $(PSE4_RATE_FAULT)
+	@$(PSE4_SOURCES_CHECK)
+	if [ -e $(PSE4_RATE_FAULT) ]; then chmod -R u+w $(PSE4_RATE_FAULT); rm -rf $(PSE4_RATE_FAULT); fi
 	mkdir -p $(PSE4_RATE_FAULT)
 	cp -r $(PSE4_SRC)/rtl $(PSE4_SRC)/model $(PSE4_SRC)/tb $(PSE4_SRC)/design.json $(PSE4_RATE_FAULT)/
+	chmod -R u+w $(PSE4_RATE_FAULT)
 	sed "s/retag_valid <= 1'b1;/retag_valid <= 1'b0;/" $(PSE4_SRC)/rtl/pse_dispatch.sv \
 		> $(PSE4_RATE_FAULT)/rtl/pse_dispatch.sv
 	@test $$(diff $(PSE4_SRC)/rtl/pse_dispatch.sv $(PSE4_RATE_FAULT)/rtl/pse_dispatch.sv | grep -c '^>') -eq 1 \

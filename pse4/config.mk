@@ -6,9 +6,12 @@
 # pse4. The outline follows from its own netlist (flow/outline.tcl).
 PSE4_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 
-export WORK_HOME           ?= $(PSE4_ROOT)/build/pse4/flow
-export SYNTH_NETLIST_FILES ?= $(PSE4_ROOT)/build/pse4/synth/pse.synth.v
-export SDC_FILE            ?= $(PSE4_ROOT)/build/pse4/constraints/func.sdc
+# The build folder, netlist and constraints follow the release that
+# pse4/pse4.mk builds (PSE4_RELEASE), which gives all three.
+ifeq ($(and $(WORK_HOME),$(SYNTH_NETLIST_FILES),$(SDC_FILE)),)
+$(error pse4/config.mk: WORK_HOME, SYNTH_NETLIST_FILES and SDC_FILE come from make in pse4/pse4.mk)
+endif
+export WORK_HOME SYNTH_NETLIST_FILES SDC_FILE
 
 include $(PSE4_ROOT)/flow/config.mk
 
@@ -21,4 +24,4 @@ export POST_GLOBAL_ROUTE_TCL = $(PSE4_ROOT)/pse4/grt_again.tcl
 
 # A change here redoes the flow from the outline
 $(PSE_RESULTS)/1_synth.odb: $(PSE4_ROOT)/pse4/config.mk
-$(PSE_RESULTS)/5_1_grt.odb: $(PSE4_ROOT)/pse4/grt_again.tcl
+$(PSE_RESULTS)/5_1_grt.odb: $(PSE4_ROOT)/pse4/grt_again.tcl $(PSE4_ROOT)/pse4/grt_congestion.tcl

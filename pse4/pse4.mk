@@ -3,18 +3,44 @@
 # ----------------------------------------------------------------------
 
 # The sources of pse4 are the 1.1 sources with the patches of pse4 on
-# top, copied under build/pse4/src. Its layout runs the 1.0 rules in a
-# build folder of its own.
+# top, copied into the build folder of the release. Its layout runs the
+# 1.0 rules in that folder.
 # Each patch is made against the sources with the patches before it in
-# this order applied. pse4-decide.patch is not in the release; it goes
-# last where a trial names it (PSE4_DIR=build/pse4-decide
-# PSE4_PATCH_ORDER="bank0 bench dispatch lanes decide").
-PSE4_PATCH_ORDER = bank0 bench dispatch lanes
+# its order applied.
+#
+# Each release of pse4 has its own patch order, build folder, design
+# description and sign-off configuration, and PSE4_RELEASE alone chooses
+# among them: 2.1, the default, adds pse4-decide.patch to the patches of
+# 2.0. None of these can be set one by one, so that no build writes
+# sources that another build reads. The copy of the sources is read-only
+# and holds the checksum of each of its files, and every stage that reads
+# it checks them first (scripts/sources_check.sh).
+PSE4_RELEASE ?= 2.1
+
+ifeq ($(PSE4_RELEASE),2.1)
+PSE4_ORDER   = bank0 bench dispatch lanes decide
 PSE4_DIR     = build/pse4
-PSE4_SRC     = $(PSE4_DIR)/src
 PSE4_DESIGN  = pse4/design.json
-PSE4_PATCHES = $(ECO1_PATCHES) $(addprefix pse4/pse4-,$(addsuffix .patch,$(PSE4_PATCH_ORDER)))
+PSE4_CONFIG  = signoff/pse4.toml
+PSE4_NAME    = pse4
+else ifeq ($(PSE4_RELEASE),2.0)
+PSE4_ORDER   = bank0 bench dispatch lanes
+PSE4_DIR     = build/pse4-2.0
+PSE4_DESIGN  = pse4/design-2.0.json
+PSE4_CONFIG  = signoff/pse4-2.0.toml
+PSE4_NAME    = pse4-2.0
+else
+$(error PSE4_RELEASE is 2.1 or 2.0, not "$(PSE4_RELEASE)")
+endif
+
+$(foreach name,PSE4_ORDER PSE4_PATCH_ORDER PSE4_DIR PSE4_SRC PSE4_DESIGN PSE4_CONFIG PSE4_NAME,\
+    $(if $(filter command line environment override,$(origin $(name))),\
+        $(error $(name) follows from PSE4_RELEASE and can't be given)))
+
+PSE4_SRC     = $(PSE4_DIR)/src
+PSE4_PATCHES = $(ECO1_PATCHES) $(addprefix pse4/pse4-,$(addsuffix .patch,$(PSE4_ORDER)))
 PSE4_SDC_DIR = $(PSE4_DIR)/constraints
+PSE4_SOURCES_CHECK = bash scripts/sources_check.sh $(PSE4_SRC) $(PSE4_PATCHES)
 
 .PHONY: pse4-sources pse4-constraints pse4-synth
 
@@ -26,6 +52,23 @@ pse4-sources:
 	@scripts/stamped.sh $(PSE4_SRC).sha256 $(PSE4_SRC)/design.json \
 	    "$(PSE4_PATCHES) $(PSE4_DESIGN) $$(git ls-files $(ECO1_COPIED) 2>/dev/null || find $(ECO1_COPIED) -type f)" \
 	    bash flow_eco1/sources.sh $(PSE4_SRC) $(PSE4_DESIGN) "$(ECO1_COPIED)" $(PSE4_PATCHES)
+
+# The check must fail on a copy with one file changed, and on a copy that
+# names other patches
+PSE4_SOURCES_FAULT = $(PSE4_DIR)/sources-fault
+
+.PHONY: pse4-sources-fault
+
+pse4-sources-fault: pse4-sources
+	if [ -e $(PSE4_SOURCES_FAULT) ]; then chmod -R u+w $(PSE4_SOURCES_FAULT); rm -rf $(PSE4_SOURCES_FAULT); fi
+	cp -r $(PSE4_SRC) $(PSE4_SOURCES_FAULT)
+	chmod -R u+w $(PSE4_SOURCES_FAULT)
+	@if bash scripts/sources_check.sh $(PSE4_SOURCES_FAULT) $(filter-out %decide.patch,$(PSE4_PATCHES)) pse4/pse4-other.patch; then \
+	    echo "pse4-sources-fault: a copy that names other patches passed"; exit 1; fi
+	echo "// added line" >> $(PSE4_SOURCES_FAULT)/rtl/pse_dispatch.sv
+	@if bash scripts/sources_check.sh $(PSE4_SOURCES_FAULT) $(PSE4_PATCHES); then \
+	    echo "pse4-sources-fault: a changed file passed"; exit 1; fi
+	@echo "pse4-sources-fault: both faults stopped the check"
 
 # ======================================================================
 # Constraints
@@ -55,6 +98,7 @@ pse4-constraints: pse4-sources
 PSE4_SYNTH = $(PSE4_DIR)/synth/pse.synth.v
 
 pse4-synth: pse4-constraints
+	@$(PSE4_SOURCES_CHECK)
 	$(MAKE) --no-print-directory synth DESIGN_JSON=$(PSE4_DESIGN) SYNTH_DIR=$(PSE4_DIR)/synth \
 	    SYNTH_SDC=$(PSE4_SDC_DIR)/func.sdc
 
@@ -72,7 +116,7 @@ PSE4_SETTINGS = $(PSE4_FLOW)/settings.mk
 
 PSE4_VIEWS    = $(PSE4_FLOW)/views
 
-PSE4_VARS = FLOW_CONFIG=pse4/config.mk FLOW_DIR=$(PSE4_FLOW) FLOW_NETLIST=$(PSE4_SYNTH) \
+PSE4_VARS = FLOW_CONFIG=pse4/config.mk FLOW_DIR=$(PSE4_FLOW) WORK_HOME=$(abspath $(PSE4_FLOW)) FLOW_NETLIST=$(PSE4_SYNTH) \
             MODE_SDC_DIR=$(PSE4_SDC_DIR) FLOW_CORES=$(PSE4_CORES) POWER_SOURCES=pse4/power_sources.toml \
             DESIGN_JSON=$(PSE4_DESIGN) SYNTH_DIR=$(PSE4_DIR)/synth SYNTH_SDC=$(PSE4_SDC_DIR)/func.sdc \
             VIEWS_DIR=$(PSE4_VIEWS) VIEW_TARGET=pse4-views SCAN_DIR=$(PSE4_DIR)/scan
@@ -179,6 +223,7 @@ pse4-check-layout: pse4-place $(PSE4_SETTINGS)
 
 # No control output unknown after a reset, on pse4's sources
 pse4-reset-states: pse4-sources
+	@$(PSE4_SOURCES_CHECK)
 	bash $(PSE4_SRC)/tb/run.sh four-state resets
 
 # Layout targets, clocks, scan chains and the withdrawn views on pse4's
@@ -205,21 +250,23 @@ pse4-signoff: $(SIGNOFF_BUILD_PSE4)
 pse4-signoff-run:
 	@mkdir -p $(SIGNOFF_OUT)
 	@status=0; \
-	signoff run signoff/pse4.toml -j $(PSE4_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pse4 $(SIGNOFF_FLAGS) || status=1; \
+	$(PSE4_SOURCES_CHECK) || exit 1; \
+	signoff run $(PSE4_CONFIG) -j $(PSE4_SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/$(PSE4_NAME) $(SIGNOFF_FLAGS) || status=1; \
+	$(PSE4_SOURCES_CHECK) || { echo "pse4-signoff-run: the sources changed during the sign-off run"; status=1; }; \
 	$(MAKE) --no-print-directory -j 1 pse4-checks-run || status=1; \
 	exit $$status
 
 # ======================================================================
-# Release 2.0
+# Releases of pse4
 # ======================================================================
 
 .PHONY: pse4-handoff pse4-gds-twice pse4-gds-twice-fault
 
 # The 1.0 hand-off rule on pse4's final database, views and sign-off run
-PSE4_HANDOFF_DIR = build/handoff-2.0
+PSE4_HANDOFF_DIR = build/handoff-$(PSE4_RELEASE)
 
 pse4-handoff:
-	$(PSE4_MAKE) HANDOFF_DIR=$(PSE4_HANDOFF_DIR) HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/pse4 handoff
+	$(PSE4_MAKE) HANDOFF_DIR=$(PSE4_HANDOFF_DIR) HANDOFF_SIGNOFF=$(SIGNOFF_OUT)/$(PSE4_NAME) handoff
 
 # Two merges of the final database, on the build as it stands
 pse4-gds-twice:
