@@ -52,6 +52,9 @@ module tb;
   logic [127:0]           merge_write_data;
   logic [BANKS-1:0]       merge_write_grant   = '0;
   logic [BANKS*128-1:0]   bank_data           = '0;
+  // Lane reads of B0, an input from release 2.1 on; .* leaves it out
+  // where the unit has no such port
+  logic                   b0_read_request     = 1'b0;
 
   always #1 clk = !clk;
 
