@@ -142,6 +142,7 @@ ci-early: place
 	$(SIGNOFF) --early build/flow/pse.placed.def --out $(SIGNOFF_OUT)/early
 
 ci-pse4: pse4-synth
+	$(MAKE) --no-print-directory pse4-sources-fault pse4-drt-gate-fault spef-unstamp-fault
 	@$(PSE4_SOURCES_CHECK)
 	signoff run $(PSE4_CONFIG) -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/pse4-function
 	@$(PSE4_SOURCES_CHECK)
@@ -214,7 +215,7 @@ release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || status=1; \
 	$(MAKE) --no-print-directory pse4-final PSE4_RELEASE=2.0 || status=1; \
 	$(MAKE) --no-print-directory -k check-release-manifests check-release-manifests-fault \
-	    pse4-gds-twice pse4-gds-twice-fault pse4-sources-fault spef-unstamp-fault || status=1; \
+	    pse4-gds-twice pse4-gds-twice-fault pse4-sources-fault spef-unstamp-fault pse4-drt-gate-fault || status=1; \
 	$(MAKE) --no-print-directory $(ECO1_VARS) check-handoff-fault handoff || exit 1; \
 	$(MAKE) --no-print-directory pse4-handoff || exit 1; \
 	cp $(PSE4_HANDOFF_DIR)/manifest.txt runs/release-$(PSE4_RELEASE).manifest.txt; \

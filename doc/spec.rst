@@ -897,13 +897,17 @@ Reads of B0 by the new branches          12.6    7.1     One port (section 9.1)
 Total                                    50.3    33.1
 =======================================  ======  ======  ===========================
 
-The decide chain runs from the block's last write to the next block's
-first lookup, which must see the winner and not the losers. The data
-dependency requires 10 cycles: two more stages of the last symbol's rate,
-the branch sum, the product of lambda and rate, the cost, one comparison,
-the re-tag, the routing of the opening record (section 4.3), its entry
-into the lane and its lookup. Release 2.0 takes 26, and 15 with the
-patch. The closing sums are
+The decide chain runs from a lane's last lookup of the block to its
+first lookup of the next block, which must see the winner and not the
+losers. A lane looks up once every two cycles, so the chain costs it its
+length less two. The data dependency requires 14 cycles from lookup to
+lookup, that is 12 beyond the two: 4 from the last lookup to the block's
+last write, then 10 more for two more stages of the last symbol's rate,
+the branch sum, the product of lambda and rate, the cost, one
+comparison, the re-tag, the routing of the opening record (section
+4.3), its entry into the lane and its lookup. Release 2.0 takes 30
+cycles from lookup to lookup, 28 beyond the two, and the patch 19.1,
+17.1 beyond the two. The closing sums are
 registered at the multipliers, the winner search passes each candidate
 through select, total and compare stages, and the dispatch takes no record
 in the cycle after the re-tag. In release 2.0 the search also starts only
@@ -915,8 +919,8 @@ cycle after the drain. In each cycle the search takes the lowest candidate
 whose cost is formed or is being formed, so only the branches that close
 last wait for the drain, and the dispatch is told in the cycle of the last
 comparison. Ties still go to the lower tag, so the order of the
-candidates does not change the winner. This took the chain from 26 cycles
-to 15. A root fold writes B0 ahead of every lane read (interface
+candidates does not change the winner. This took the chain from 30 cycles
+to 19.1 from lookup to lookup. A root fold writes B0 ahead of every lane read (interface
 specification, section 9.5), while every new branch misses into B0. The
 reads of a root fold's child therefore wait while the lanes have read B0
 in the last two cycles, for at most 31 cycles of one fold, and the read

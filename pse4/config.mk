@@ -18,10 +18,14 @@ include $(PSE4_ROOT)/flow/config.mk
 # Global routing once more after the repairs, then the 1.0 report
 export POST_GLOBAL_ROUTE_TCL = $(PSE4_ROOT)/pse4/grt_again.tcl
 
+# No detailed routing after a global routing with an edge over capacity
+export PRE_DETAIL_ROUTE_TCL = $(PSE4_ROOT)/pse4/drt_gate.tcl
+
 # ======================================================================
 # Stage dependencies
 # ======================================================================
 
 # A change here redoes the flow from the outline
 $(PSE_RESULTS)/1_synth.odb: $(PSE4_ROOT)/pse4/config.mk
-$(PSE_RESULTS)/5_1_grt.odb: $(PSE4_ROOT)/pse4/grt_again.tcl $(PSE4_ROOT)/pse4/grt_congestion.tcl
+$(PSE_RESULTS)/5_1_grt.odb: $(PSE4_ROOT)/pse4/grt_again.tcl
+$(PSE_RESULTS)/5_2_route.odb: $(PSE4_ROOT)/pse4/drt_gate.tcl

@@ -18,7 +18,7 @@
 PSE4_RELEASE ?= 2.1
 
 ifeq ($(PSE4_RELEASE),2.1)
-PSE4_ORDER   = bank0 bench dispatch lanes decide
+PSE4_ORDER   = bank0 bench dispatch lanes decide ranges
 PSE4_DIR     = build/pse4
 PSE4_DESIGN  = pse4/design.json
 PSE4_CONFIG  = signoff/pse4.toml
@@ -69,6 +69,23 @@ pse4-sources-fault: pse4-sources
 	@if bash scripts/sources_check.sh $(PSE4_SOURCES_FAULT) $(PSE4_PATCHES); then \
 	    echo "pse4-sources-fault: a changed file passed"; exit 1; fi
 	@echo "pse4-sources-fault: both faults stopped the check"
+
+# The gate before detailed routing must stop on a routing table whose
+# last Total row has an edge over capacity, and on a log without one
+PSE4_GATE_FAULT = $(PSE4_DIR)/drt-gate-fault
+
+.PHONY: pse4-drt-gate-fault
+
+pse4-drt-gate-fault:
+	mkdir -p $(PSE4_GATE_FAULT)
+	printf 'grt_again: last global routing done\nTotal          5549728       1535202           27.66%%             1 /  0 /  2\n' \
+	    > $(PSE4_GATE_FAULT)/5_1_grt.log
+	@if LOG_DIR=$(PSE4_GATE_FAULT) tclsh pse4/drt_gate.tcl; then \
+	    echo "pse4-drt-gate-fault: a routing with two edges over capacity passed"; exit 1; fi
+	printf 'grt_again: last global routing done\n' > $(PSE4_GATE_FAULT)/5_1_grt.log
+	@if LOG_DIR=$(PSE4_GATE_FAULT) tclsh pse4/drt_gate.tcl; then \
+	    echo "pse4-drt-gate-fault: a log without a routing table passed"; exit 1; fi
+	@echo "pse4-drt-gate-fault: both faults stopped the gate"
 
 # ======================================================================
 # Constraints
