@@ -18,6 +18,11 @@ to revision 1.0:
 A release 1.0 block reads version 1, reads ``STATUS`` bit 6 as zero and
 ignores ``ERROR_CLEAR`` bit 6. Everything else is the same in both releases.
 
+Section 11 (revision 2.1) gives what release 2.1 of the four-lane
+derivative ``pse4`` changes at the ports against its release 2.0: the
+cycles of decisions and of a root fold's reads. Its ports, formats and
+registers are those of this document with ``LANES`` = 4.
+
 1 Overview
 ==========
 
@@ -376,8 +381,12 @@ Offset  Name               Access  Reset        Contents
 ``STATUS`` bit 16 (idle) is high when no record, decide, merge or store is in
 progress and the decision queue is empty.
 
-``ID`` bits 15:8 give the release: 1 for 1.0 and 2 for 1.1. Bits of a
-register that the table does not name read as zero.
+``ID`` bits 15:8 give the version of the register set: 1 for release 1.0,
+and 2 for release 1.1 and for the releases after it that keep its
+registers, ``pse4`` 2.0 and 2.1 among them. Bits 7:0 give ``LANES``, so a
+``pse4`` block reads 0x5053_0204. A change of timing alone, as in section
+11, leaves the version as it is. Bits of a register that the table does
+not name read as zero.
 
 9.3 Lambda
 ----------
@@ -462,3 +471,34 @@ Each lane retires one single-row symbol every two cycles on rows already in
 its trial bank, so three lanes sustain 1.5 symbols per cycle. Partition-search
 traffic runs below this rate, because a new branch starts with an empty trial
 bank and leaf blocks wait for folds.
+
+11 Release 2.1 of pse4 (revision 2.1)
+=====================================
+
+Release 2.1 of ``pse4`` adds ``pse4-decide.patch`` to release 2.0 (design
+specification, section 12.6). Formats, registers, the order of decisions and
+every outcome of section 9.5 stay as they are, and the ``ID`` reads
+0x5053_0204 in both (section 9.2). What changes is when things happen.
+
+Decisions. The winner search of a decide starts in the second cycle of the
+drain, instead of after it, and takes the candidates as their costs form,
+one a cycle, in place of one pool bank a cycle. When the candidates of a
+level-0 block of eight branches close together, a decision reaches
+``dec_data`` 12 cycles after the block's last symbol write in release 2.1,
+against 22 in release 2.0, and the next block's first lookup follows 19
+cycles after the last lookup, against 30. A decide still waits for every
+record accepted before it, and ties still go to the lower tag, so the
+decision's fields are the same in both releases.
+
+Root folds. A fold into B0 (a level-0 winner) writes B0 ahead of every
+lane read, as section 9.5 gives. In release 2.1 its reads of the winner's
+bank wait while a lane has read B0 in either of the last two cycles, for at
+most 31 cycles in one fold. The copy of a root fold then takes longer (8
+rows took 41.9 cycles on average in the rate bench, against 14.4), and
+lane reads of B0 wait less. Folds below level 0 keep the cycles of section
+9.5.
+
+Rate. With a decide after every eight branches of 100 records, the bench
+moves 1,843 symbols per 1,000 cycles in release 2.1 against 1,769 in 2.0
+(``branch_rate_milli``). The other rates of the bench are unchanged.
+

@@ -105,3 +105,18 @@ folder of its own.
   version manager), with the registers paired, to find the first register
   whose next state differs and the state in which it does.
 * The two M4 edges over capacity after the second global routing.
+
+6 Finding
+=========
+
+Run pse4-rtl-001 found the cause of the failed ``rtl`` check. It was not
+the build: laid out again in a checkout and build folder of its own, with
+its sources checksummed before and after, the layout failed the check in
+the same way. Nine reads of the RTL by an index that can pass the end of
+its array gave x in states that reset never reaches; the check compares
+the next states from any matching state and reached them, and the root
+fold's wait on the lanes' B0 reads changed the values that synthesis chose
+there. ``pse4/pse4-ranges.patch`` pads those arrays to 2^n entries, and
+with it the check passes. The edges over capacity are answered by a gate
+that stops the layout before detailed routing (run pse4-route-004).
+
