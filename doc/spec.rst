@@ -755,13 +755,17 @@ Patch                           Change and reason
 ``pse4/pse4-dispatch.patch``    Beat pairing, lane handover and the version manager's held
                                 open (review finding R16)
 ``pse4/pse4-decide.patch``      Winner search from the drain and a root fold that waits for
-                                the lanes' reads of B0 (section 12.6). Not applied in release
-                                2.0.
+                                the lanes' reads of B0 (section 12.6). From release 2.1.
+``pse4/pse4-ranges.patch``      Reads by an index that can pass the end of its array take a
+                                zero-padded copy of 2^n entries, so that the RTL holds no x
+                                there (run pse4-rtl-001). From release 2.1.
 ==============================  =============================================================
 
-The patches apply in the order of the table, after the 1.1 patches, and
-each is made against the sources with those before it applied. Release 2.0
-applies the first three.
+The patches apply after the 1.1 patches in the order bank0, bench (the
+locked bench patch), dispatch, lanes, decide and ranges, each made against
+the sources with those before it applied. Release 2.0
+applies the first three and release 2.1 all five; each release is built
+in a folder of its own (``PSE4_RELEASE``).
 
 12.2 Size
 ---------
@@ -792,8 +796,9 @@ buffers and clock cells that it adds after placement. The lanes grow by
 the generation and bank that each operation now carries and by the closing
 sums of section 12.3. The cost unit is near five times its estimate, mostly
 in its four lambda multipliers (section 12.5). With the decide patch of
-section 12.6, which release 2.0 leaves out, synthesis gives 66,308 cells
-and 11,176 flops (run pse4-rate-001).
+section 12.6 synthesis gave 66,308 cells and 11,176 flops (run
+pse4-rate-001); release 2.1 with the ranges patch as well gives
+67,044 cells and 11,176 flops (run pse4-route-004).
 
 12.3 Dispatch at four lanes
 ---------------------------
@@ -881,13 +886,13 @@ cycles of section 11, and one symbol moves its rate by about 5 per 1,000
 cycles.
 
 A level-0 block of eight branches of 100 records takes 400 cycles at the
-lanes' rate and 450 with its decide in release 2.0, or 433 with
-``pse4/pse4-decide.patch`` (run pse4-rate-001). The cycles that a lane
+lanes' rate and 450 with its decide in release 2.0, or 433 in release 2.1,
+which adds ``pse4/pse4-decide.patch`` (run pse4-rate-001). The cycles that a lane
 loses at such a decide are listed below, as means over the four lanes in
 the order of the workload run.
 
 =======================================  ======  ======  ===========================
-Cause                                    2.0     Patch   Reason
+Cause                                    2.0     2.1     Reason
 =======================================  ======  ======  ===========================
 Lanes that end before the decide's       6.4     5.7     The decide is sent alone
 record                                                   after every other record
@@ -913,7 +918,8 @@ through select, total and compare stages, and the dispatch takes no record
 in the cycle after the re-tag. In release 2.0 the search also starts only
 after the drain and takes one pool bank a cycle, which adds 11 cycles.
 
-``pse4/pse4-decide.patch`` starts the winner search in the second cycle of
+Release 2.1 adds ``pse4/pse4-decide.patch``, which starts the winner
+search in the second cycle of
 the drain, once the candidates are registered, instead of one pool bank a
 cycle after the drain. In each cycle the search takes the lowest candidate
 whose cost is formed or is being formed, so only the branches that close
@@ -927,18 +933,19 @@ in the last two cycles, for at most 31 cycles of one fold, and the read
 waits of a block fell from 12.6 to 7.1 cycles a lane. Folds below level 0
 start and run as before.
 
-The patch was laid out in the fixed outline and met every timing,
-routing and IR target, but the sign-off run of its layout failed the
-comparison of the final netlist with the RTL, while the equivalence
-checker proved its synthesized netlist equal to the RTL (run
-pse4-route-003). The cause was not found, so release 2.0 leaves the patch
-out and keeps the decide of ``pse4-dispatch.patch``.
+The patch was first laid out in run pse4-route-003, whose sign-off failed
+the comparison of the final netlist with the RTL, so release 2.0 left it
+out. Run pse4-rtl-001 traced that failure to nine reads of the RTL by an
+index that can pass the end of its array, which give x in states that
+reset never reaches. ``pse4/pse4-ranges.patch`` reads zero-padded copies
+of 2^n entries there, which is what the Verilator build gave already, and
+release 2.1 carries both patches.
 
 The rates of the bench are listed below, for release 2.0 in run
-pse4-route-002 and with the patch in run pse4-rate-001.
+pse4-route-002 and for release 2.1 in run pse4-route-004.
 
 ==========================  ========  ========  ==========================================
-Figure                      2.0       Patch     Traffic
+Figure                      2.0       2.1       Traffic
 ==========================  ========  ========  ==========================================
 ``symbol_rate_milli``       2,000     2,000     The window above, the figure of the limit
 ``warm_rate_milli``         1,999     1,999     Warm rows over 5,000 cycles, eight
