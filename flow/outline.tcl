@@ -60,8 +60,26 @@ set achieved [expr {100.0 * $total / ($core_width * $core_height)}]
 puts [format "outline: cells %.1f um2, macros %.1f um2, core %s, die %s, utilization %.2f%%" \
     $cell_area $macro_area $core_box $die_box $achieved]
 
+# A level whose outline was fixed at its RTL freeze names the file that
+# holds it (PSE_OUTLINE_FIXED), and keeps it whatever its netlist's area
+set source "from the synthesized netlist"
+if {[info exists ::env(PSE_OUTLINE_FIXED)] && $::env(PSE_OUTLINE_FIXED) ne ""} {
+    set handle [open $::env(PSE_OUTLINE_FIXED)]
+    set fixed [read $handle]
+    close $handle
+    if {![regexp -line {^export DIE_AREA\s*=\s*(.+)$} $fixed -> die_box] ||
+        ![regexp -line {^export CORE_AREA\s*=\s*(.+)$} $fixed -> core_box]} {
+        error "outline: no DIE_AREA and CORE_AREA in $::env(PSE_OUTLINE_FIXED)"
+    }
+    lassign $core_box cx1 cy1 cx2 cy2
+    set achieved [expr {100.0 * $total / (($cx2 - $cx1) * ($cy2 - $cy1))}]
+    set source "as fixed in $::env(PSE_OUTLINE_FIXED)"
+    puts [format "outline: fixed die %s, core %s, utilization %.2f%% with this netlist" \
+        $die_box $core_box $achieved]
+}
+
 set handle [open $::env(WORK_HOME)/outline.mk w]
-puts $handle "# Written by flow/outline.tcl from the synthesized netlist"
+puts $handle "# Written by flow/outline.tcl $source"
 puts $handle [format "# cells %.1f um2, macros %.1f um2, utilization %.2f%%" \
     $cell_area $macro_area $achieved]
 puts $handle "export DIE_AREA  = $die_box"

@@ -15,6 +15,9 @@ export WORK_HOME SYNTH_NETLIST_FILES SDC_FILE
 
 include $(PSE4_ROOT)/flow/config.mk
 
+# The outline fixed at the RTL freeze of pse4, whatever the netlist's area
+export PSE_OUTLINE_FIXED = $(PSE4_ROOT)/pse4/outline.mk
+
 # Global routing once more after the repairs, then the 1.0 report
 export POST_GLOBAL_ROUTE_TCL = $(PSE4_ROOT)/pse4/grt_again.tcl
 
@@ -26,6 +29,6 @@ export PRE_DETAIL_ROUTE_TCL = $(PSE4_ROOT)/pse4/drt_gate.tcl
 # ======================================================================
 
 # A change here redoes the flow from the outline
-$(PSE_RESULTS)/1_synth.odb: $(PSE4_ROOT)/pse4/config.mk
+$(PSE_RESULTS)/1_synth.odb: $(PSE4_ROOT)/pse4/config.mk $(PSE4_ROOT)/pse4/outline.mk
 $(PSE_RESULTS)/5_1_grt.odb: $(PSE4_ROOT)/pse4/grt_again.tcl
 $(PSE_RESULTS)/5_2_route.odb: $(PSE4_ROOT)/pse4/drt_gate.tcl
