@@ -5,6 +5,7 @@
 # sources.sh FOLDER DESIGN_JSON "FOLDERS" PATCH...
 # The copy ends read-only, with SOURCES.sha256 naming its patches and the
 # checksum of each of its files, which scripts/sources_check.sh compares.
+# Its build/ folder, where the bench script writes, is not listed.
 set -euo pipefail
 
 out="$1"
@@ -44,7 +45,7 @@ SCRIPT
 # Patches and checksums, then no more writes
 {
     echo "# patches: $*"
-    (cd "$out" && find . -path ./tools -prune -o -type f ! -name SOURCES.sha256 -print0 \
+    (cd "$out" && find . \( -path ./tools -o -path ./build \) -prune -o -type f ! -name SOURCES.sha256 -print0 \
         | LC_ALL=C sort -z | xargs -0 sha256sum)
 } > "$out/SOURCES.sha256"
 chmod -R a-w "$out"

@@ -5,8 +5,10 @@
 # sources_check.sh FOLDER PATCH...
 # Passes when FOLDER/SOURCES.sha256, written by flow_eco1/sources.sh,
 # names exactly PATCH... and every file of the copy has the checksum
-# that it lists, with no file missing and none added. Stages that read
-# the copy run it first, and the sign-off of pse4 before and after.
+# that it lists, with no file missing and none added. The copy's build/
+# folder, where its bench script writes, and the tools link are not
+# sources and are left out. Stages that read the copy run it first, and
+# the sign-off of pse4 before and after.
 set -uo pipefail
 
 out="$1"
@@ -22,7 +24,7 @@ fail() {
 named=$(sed -n '1s/^# patches: //p' "$manifest")
 [ "$named" = "$*" ] || fail "holds the patches \"$named\", not \"$*\""
 
-actual=$(cd "$out" && find . -path ./tools -prune -o -type f ! -name SOURCES.sha256 -print0 \
+actual=$(cd "$out" && find . \( -path ./tools -o -path ./build \) -prune -o -type f ! -name SOURCES.sha256 -print0 \
     | LC_ALL=C sort -z | xargs -0 sha256sum)
 listed=$(sed 1d "$manifest")
 if [ "$actual" != "$listed" ]; then
