@@ -19,28 +19,28 @@ pse,symbol_rate_per_lane_milli,499.667
 pse,synth_cells,52294
 pse,timed_endpoints,40198
 pse,wire_length_um,747235
-pse4,bench_branch_rate_milli,1769
+pse4,bench_branch_rate_milli,1843
 pse4,bench_dependent_gap_cycles,2
 pse4,bench_hit_latency_cycles,5
 pse4,bench_lanes,4
 pse4,bench_miss_latency_cycles,5
-pse4,bench_search_rate_milli,345
+pse4,bench_search_rate_milli,424
 pse4,bench_symbol_rate_milli,2000
 pse4,bench_warm_rate_milli,1999
-pse4,cell_area_um2,11061.5
+pse4,cell_area_um2,11081.1
 pse4,core_area_um2,41609
 pse4,die_area_um2,42498.6
 pse4,excepted_endpoints,1515
 pse4,exceptions,20
-pse4,hold_slack_ns,0.003921
+pse4,hold_slack_ns,0.003597
 pse4,max_delays_ns,1.111
 pse4,period_ns,1.111
-pse4,power_mw,90.5647
-pse4,setup_slack_ns,0.064354
+pse4,power_mw,91.5723
+pse4,setup_slack_ns,0.047412
 pse4,symbol_rate_per_lane_milli,500
-pse4,synth_cells,66691
-pse4,timed_endpoints,47168
-pse4,wire_length_um,853175
+pse4,synth_cells,67026
+pse4,timed_endpoints,47228
+pse4,wire_length_um,868305
 pse_eco1,bench_dependent_gap_cycles,2
 pse_eco1,bench_hit_latency_cycles,5
 pse_eco1,bench_lanes,3
