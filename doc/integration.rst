@@ -507,3 +507,69 @@ reset are those of 1.1. The producer rules of section 8 hold as well, with
 ``LANES`` = 4 open branches at most. The estimates of section 10 hold for
 2.0, and its Liberty views are written in the same way, one session a
 corner from constraints without driving cells.
+
+13 Release 2.1
+==============
+
+Release 2.1 is ``pse4`` with ``pse4-decide.patch`` and ``pse4-ranges.patch``
+added to the patches of 2.0 (specification, section 12.1). It keeps the
+outline, pins, grid, feed points, scan chains and registers of 2.0 and is
+laid out again in the same outline. Its hand-off folder is
+``build/handoff-2.1/`` and its committed views are in ``views_pse4/``;
+those of 2.0 are listed in ``runs/release-2.0.manifest.txt`` and rebuild
+with ``make pse4-final PSE4_RELEASE=2.0``. Its figures come from run
+pse4-route-004 on the layout that run release-2.1 rebuilt. The changes
+that the chip sees are listed below.
+
+=====================  ==========================================================
+Item                   Change from 2.0
+=====================  ==========================================================
+Outline, pins, grid    Unchanged: the LEF differs only in the obstructions
+                       that the new routing draws.
+Registers              ``ID`` still reads ``0x5053_0204``: bits 15:8 number the
+                       register set, which 2.1 keeps (interface specification,
+                       section 9.2).
+Decisions              A decision reaches ``dec_data`` sooner: 12 cycles after
+                       the block's last symbol write, against 22, in the
+                       rate bench's workload order (run pse4-rate-001;
+                       interface specification, section 11). Fields and order are unchanged.
+Root folds             The copy into B0 waits while a lane has read B0 in the
+                       last two cycles, for at most 31 cycles a fold.
+Rate                   With a decide every eight branches of 100 records the
+                       rate is 1,843 symbols per 1,000 cycles (1,769 in 2.0),
+                       and a depth-first search runs at 424 (345). Warm rows
+                       stay at 2,000 and 1,999.
+Power and IR           91.6 mW at the workload (73.8 mW in the SRAMs, 4.6 mW
+                       in the clock network, 9.4 mW in registers, 3.8 mW in
+                       logic, 2.4 mW leakage). Static drop 5.73 mV (0.82%) on
+                       VDD and 10.02 mV (1.43%) on VSS, under the 2% limit,
+                       with the feed points of 2.0.
+Timing                 Worst setup +47.4 ps at SS and worst hold +3.6 ps at FF
+                       in ``func``, +4.5 ps in ``shift``.
+=====================  ==========================================================
+
+The insertion delay of 2.1 is given below at each corner, from the
+project's clock report on the sign-off extraction (run pse4-route-004).
+The ``clk`` tree has 11,102 register sinks and 18 SRAM clock pins, and
+``pclk`` has 74 register sinks.
+
+=========  =====================================  ==========================
+Corner     ``clk`` registers, min / mean / max    ``pclk`` registers, mean
+=========  =====================================  ==========================
+SS         242.6 / 252.5 / 263.6 ps               62.6 ps
+FF         136.3 / 146.0 / 156.9 ps               34.3 ps
+TT         174.4 / 184.2 / 195.2 ps               44.7 ps
+=========  =====================================  ==========================
+
+The 879 ``clk`` port registers lie within 11.5 ps of their own mean at SS
+(250.6 ps), 7.7 ps at FF and 9.5 ps at TT, and the 64 ``pclk`` port
+registers within 0.6 ps. The sign-off command, which measures against the
+mean arrival of every ``clk`` register, reads 10.4 ps. The limit is 30 ps.
+The SRAM clock pins arrive 237.8 to 283.6 ps at SS.
+
+The port budgets of section 5 are unchanged. The inputs meet hold at FF
+with +3.6 ps (``apb_pwdata[4]``) after 1,006 hold cells at the input ports, of 3,435 in all,
+and paths between registers with +4.5 ps, so the chip must still time
+the block's inputs and outputs flat before it takes the views' hold
+figures as final. The reset sequence, the producer
+rules and the estimates of 2.0 hold unchanged.

@@ -482,11 +482,12 @@ every outcome of section 9.5 stay as they are, and the ``ID`` reads
 
 Decisions. The winner search of a decide starts in the second cycle of the
 drain, instead of after it, and takes the candidates as their costs form,
-one a cycle, in place of one pool bank a cycle. When the candidates of a
-level-0 block of eight branches close together, a decision reaches
-``dec_data`` 12 cycles after the block's last symbol write in release 2.1,
-against 22 in release 2.0, and the next block's first lookup follows 19
-cycles after the last lookup, against 30. A decide still waits for every
+one a cycle, in place of one pool bank a cycle. For a level-0 block of
+eight branches of 100 records in the rate bench's workload order (run
+pse4-rate-001), a decision reaches ``dec_data`` 12 cycles after the
+block's last symbol write in release 2.1, against 22 in release 2.0, and a
+lane's first lookup of the next block follows 19 cycles after its last
+lookup, against 30. A decide still waits for every
 record accepted before it, and ties still go to the lower tag, so the
 decision's fields are the same in both releases.
 

@@ -12,9 +12,11 @@ Hitching-PSE release
 
 A release of the ``pse`` block is a hand-off folder. Every layout view in
 it is written from one routed database, and its timing and IR reports come
-from the sign-off run that judged that database. Release 2.0 is the folder
-``build/handoff-2.0/``, written from the database of the four-lane
-derivative ``pse4`` (section 7). Release 1.1 is ``build/handoff-1.1/``,
+from the sign-off run that judged that database. Release 2.1 is the folder
+``build/handoff-2.1/``, written from the database of the four-lane
+derivative ``pse4`` with the decide patch (section 8). Release 2.0 was
+``build/handoff-2.0/``, written from the 2.0 database of ``pse4`` (section
+7). Release 1.1 is ``build/handoff-1.1/``,
 written from the database of the 1.1 ECO (section 6), and release 1.0 was
 ``build/handoff/``, written from the 1.0 database. ``make`` still builds
 all three. The files of each are listed below.
@@ -29,7 +31,8 @@ File                               Description
                                    SRAM cells are empty.
 ``pse.v``                          Final netlist with the scan chains stitched
 ``pse.CORNER.spef``                Parasitics of each extraction corner (``slow``,
-                                   ``fast``, ``typical``)
+                                   ``fast``, ``typical``). From release 2.1 the
+                                   ``*DATE`` header line reads ``"not stamped"``.
 ``pse.lef``                        Abstract with the pins and the obstructions of every
                                    layer, which leave the monitor keep-out free
 ``pse.CORNER.lib``                 Timing model at SS, FF and TT, each written in a
@@ -331,3 +334,59 @@ limit its use.
   timing, power and IR through them are estimates, as in 1.x.
 * The block has 22 scan chains, where 1.x has 20, so tester patterns of
   1.x do not fit it.
+
+8 Release 2.1
+=============
+
+Release 2.1 is ``pse4`` with ``pse4/pse4-decide.patch`` and
+``pse4/pse4-ranges.patch`` (specification, sections 12.1 and 12.6), laid
+out again in the outline of 2.0. Its sign-off configuration is
+``signoff/pse4.toml``, with the settings that every release of ``pse4``
+shares in ``signoff/pse4-common.toml``. Release 2.0 has its own
+configuration, design description and build folder
+(``signoff/pse4-2.0.toml``, ``pse4/design-2.0.json``, ``build/pse4-2.0``),
+and ``make pse4-final PSE4_RELEASE=2.0`` builds it again. The hand-off
+folder ``build/handoff-2.1/`` holds the files of section 1, and its
+manifest is committed at ``runs/release-2.1.manifest.txt``.
+
+The layout of 2.1 passed the whole sign-off with ``SIGNOFF PASS pse4: 30
+passed`` (run pse4-route-004, commit ``9501e96``). Its release run,
+``make release`` from a clean clone of commit ``3098019`` with the locked
+files beside it and an empty build folder (run release-2.1), had not ended
+when this section was written; its verdicts and checksums follow with its
+record, and until then 2.0 is the current release.
+
+SPEF checksums. The extraction writes the time of day into the SPEF
+header's ``*DATE`` line, so the SPEF rows of the 1.1 and 2.0 manifests
+can't be made again; every other file of those folders can. From release
+2.1 the flow writes that line as ``*DATE "not stamped"``
+(``scripts/spef_unstamp.py``, which fails on a header with no ``*DATE``
+line or with several, ``make spef-unstamp-fault``), so a rebuild gives the
+manifest's checksum. This is the first of the two ways that were open; no
+checksum leaves a line out. The handoff folder of 1.1 that a 2.1 release
+run writes therefore has unstamped SPEF files whose checksums differ from
+its committed manifest, which stays as it was made.
+
+The known limits of section 5 hold for 2.1. Besides them, the items below
+limit its use.
+
+* The rate with a decide every eight branches of 100 records is 1,843
+  symbols per 1,000 cycles. A lane still loses about 33 cycles at each
+  decide: 5.7 because the lanes end before the decide's record, 17.1 in
+  the decide chain beyond its two-cycle issue (12 of them required by the
+  data dependency, counted from lookup to lookup), 3.3 for openings one
+  every two cycles and 7.1 for reads of B0 by the new branches
+  (specification, section 12.6, run pse4-rate-001).
+* A depth-first search runs at 424 symbols per 1,000 cycles, limited by
+  the eight pool banks (specification, section 5).
+* The global routing of the repaired netlist ends with no edge over
+  capacity, but with little room: the router reads its tightest area at
+  116% of what detailed routing can fill, with 1.8% of the die above
+  100% (run pse4-route-004). The decide patch alone left two edges one
+  track over on the gcell column of an M5 strap at x = 120 um, where the
+  lanes' buses to the banks cross it (runs pse4-route-003 and
+  pse4-rtl-001). The layout now stops before detailed routing when any
+  edge is over capacity.
+* The mutants, SRAM estimates and scan chains of section 7 hold as for
+  2.0.
+

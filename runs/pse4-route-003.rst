@@ -3,9 +3,9 @@
    pse4-route-003.rst  Layout and sign-off of the decide patch
    ---------------------------------------------------------------------
 
-==========================================================
+===========================================================
 Run pse4-route-003: layout and sign-off of the decide patch
-==========================================================
+===========================================================
 
 1 Run
 =====

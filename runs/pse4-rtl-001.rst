@@ -3,9 +3,9 @@
    pse4-rtl-001.rst  Why the RTL comparison of the decide patch failed
    ---------------------------------------------------------------------
 
-===============================================================
+========================================================
 Run pse4-rtl-001: the RTL comparison of the decide patch
-===============================================================
+========================================================
 
 1 Question
 ==========
