@@ -74,37 +74,37 @@ in that column, which stays listed as open.
 The figures of the sign-off run are listed below against those of 2.0
 (run pse4-route-002, the layout of release 2.0).
 
-====================================  ==================  ==================
-Figure                                2.0 (pse4-route-002) 2.1 (pse4-route-004)
-====================================  ==================  ==================
-Setup, func, SS                       +64.4 ps            +47.4 ps
-Hold, func, FF                        +3.9 ps             +3.6 ps
-                                      (``apb_pwdata``)    (``apb_pwdata[4]``)
-Hold, shift, FF                       +4.8 ps             +4.5 ps
-Hold cells                            3,006               2,722
-Global-route overflow, last routing   0                   0
-Detailed-route violations, DRC        0, pass             0, pass
-Synthesized cells (sign-off's count)  66,691              67,026
-Registers                             11,161              11,176
-Placed instances                      75,935              75,360
-Start utilization                     53.01%              53.19%
-SLVT cells                            291 (0.4%)          261 (0.3%)
-Longest scan chain                    528                 529
-Power at the workload                 90.6 mW             91.6 mW
-Static IR drop, VDD / VSS             0.82% / 1.42%       0.82% / 1.43%
-Clock insertion, clk, SS, mean        261.4 ps            252.5 ps
-Port registers off their mean, SS     10.6 ps             11.5 ps
+====================================  ======================  ======================
+Figure                                2.0, pse4-route-002     2.1, pse4-route-004
+====================================  ======================  ======================
+Setup, func, SS                       +64.4 ps                +47.4 ps
+Hold, func, FF                        +3.9 ps                 +3.6 ps
+                                      (``apb_pwdata``)        (``apb_pwdata[4]``)
+Hold, shift, FF                       +4.8 ps                 +4.5 ps
+Hold cells                            3,006                   2,722
+Global-route overflow, last routing   0                       0
+Detailed-route violations, DRC        0, pass                 0, pass
+Synthesized cells (sign-off's count)  66,691                  67,026
+Registers                             11,161                  11,176
+Placed instances                      75,935                  75,360
+Start utilization                     53.01%                  53.19%
+SLVT cells                            291 (0.4%)              261 (0.3%)
+Longest scan chain                    528                     529
+Power at the workload                 90.6 mW                 91.6 mW
+Static IR drop, VDD / VSS             0.82% / 1.42%           0.82% / 1.43%
+Clock insertion, clk, SS, mean        261.4 ps                252.5 ps
+Port registers off their mean, SS     10.6 ps                 11.5 ps
 (project's clock report)
-Port-register spread (sign-off)       14.9 ps             10.4 ps
-Line and branch coverage              99.7%, 99.4%        99.7%, 99.4%
-Mutants caught, all and control       96.7%, 90.0%        96.7%, 90.0%
-Gate-level runs                       24 of 24            24 of 24
-``symbol_rate_milli``                 2,000               2,000
-``warm_rate_milli``                   1,999               1,999
-``branch_rate_milli``                 1,769               1,843
-``search_rate_milli``                 345                 424
-Hit, miss latency, dependent gap      5, 5, 2 cycles      5, 5, 2 cycles
-====================================  ==================  ==================
+Port-register spread (sign-off)       14.9 ps                 10.4 ps
+Line and branch coverage              99.7%, 99.4%            99.7%, 99.4%
+Mutants caught, all and control       96.7%, 90.0%            96.7%, 90.0%
+Gate-level runs                       24 of 24                24 of 24
+``symbol_rate_milli``                 2,000                   2,000
+``warm_rate_milli``                   1,999                   1,999
+``branch_rate_milli``                 1,769                   1,843
+``search_rate_milli``                 345                     424
+Hit, miss latency, dependent gap      5, 5, 2 cycles          5, 5, 2 cycles
+====================================  ======================  ======================
 
 The hold cells by endpoint class (``make pse4-hold-report``) are 485 at
 SRAM inputs, 1,444 at scan inputs, 30 between registers and 763 at input
