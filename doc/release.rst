@@ -73,14 +73,18 @@ the 1.x chain beside ``pse4``, and then runs the sign-off of the three
 configurations (``signoff/pse.toml``, ``signoff/pse_eco1.toml`` and
 ``signoff/pse4.toml``), ``SIGNOFF_LEVELS`` (2) at a time with ``pse4``
 first, each followed by the project's checks on its layout. The target
-then compares the rebuilt 1.0 and 1.1 DEF, netlist and GDS with their
-committed manifests (``make check-release-manifests``, which fails on a
-changed netlist in its fault case), merges the ``pse4`` database twice and
-compares the two GDS files (``make pse4-gds-twice``, with a fault case of
-one changed byte), checks that the hand-off stops without a sign-off run,
-and writes ``build/handoff-1.1/`` and ``build/handoff-2.0/``. The 2.0
-manifest is copied to ``runs/release-2.0.manifest.txt``. The manifests of
-1.0 and 1.1 stay as committed. A failed sign-off run or check fails the
+then builds release 2.0 of ``pse4`` again in its own folder (``make
+pse4-final PSE4_RELEASE=2.0``), compares the rebuilt 1.0, 1.1 and 2.0 DEF,
+netlist and GDS with their committed manifests (``make
+check-release-manifests``, which fails on a changed netlist in its fault
+case), merges the ``pse4`` database twice and compares the two GDS files
+(``make pse4-gds-twice``, with a fault case of one changed byte), runs the
+fault cases of the source check, the routing gate and the SPEF time stamp,
+checks that the hand-off stops without a sign-off run, and writes
+``build/handoff-1.1/`` and the folder of ``pse4``'s current release
+(``build/handoff-2.1/``). Its manifest is copied to
+``runs/release-2.1.manifest.txt``. The manifests of 1.0, 1.1 and 2.0 stay
+as committed. A failed sign-off run or check fails the
 target, but the folders are still written because their manifests carry
 the verdict.
 
@@ -128,7 +132,8 @@ Release 1.0 was built by ``make release`` from a clean checkout of commit
 31 passed; not applicable: frozen, antenna, levels``. From commit
 ``6ac2561`` on, the same target wrote the 1.1 hand-off instead, and
 release 1.1 was built so (section 6). Release 2.0 adds ``pse4`` (section
-7).
+7), and release 2.1 replaces it with ``pse4`` 2.1 while 2.0 is built and
+compared beside it (section 8).
 
 3 Manifest
 ==========
