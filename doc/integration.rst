@@ -518,7 +518,7 @@ laid out again in the same outline. Its hand-off folder is
 ``build/handoff-2.1/`` and its committed views are in ``views_pse4/``;
 those of 2.0 are listed in ``runs/release-2.0.manifest.txt`` and rebuild
 with ``make pse4-final PSE4_RELEASE=2.0``. Its figures come from run
-pse4-route-004 on the layout that run release-2.1 rebuilt. The changes
+release-2.1, which equal those of run pse4-route-004 on the same layout. The changes
 that the chip sees are listed below.
 
 =====================  ==========================================================

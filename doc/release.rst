@@ -354,12 +354,34 @@ and ``make pse4-final PSE4_RELEASE=2.0`` builds it again. The hand-off
 folder ``build/handoff-2.1/`` holds the files of section 1, and its
 manifest is committed at ``runs/release-2.1.manifest.txt``.
 
-The layout of 2.1 passed the whole sign-off with ``SIGNOFF PASS pse4: 30
-passed`` (run pse4-route-004, commit ``9501e96``). Its release run,
-``make release`` from a clean clone of commit ``3098019`` with the locked
-files beside it and an empty build folder (run release-2.1), had not ended
-when this section was written; its verdicts and checksums follow with its
-record, and until then 2.0 is the current release.
+Release 2.1 was built by ``make release`` from a clean clone of commit
+``3098019`` beside the locked files, with an empty build folder (run
+release-2.1, 118.5 minutes). The same run built 2.0 in its own folder and
+rebuilt 1.0 and 1.1, whose DEF, netlist and GDS equal their manifests, and
+signed off the three configurations under the release bars with ``lock``
+applied::
+
+    SIGNOFF PASS pse: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS pse4: 31 passed; not applicable: frozen, antenna, levels
+    SIGNOFF PASS pse_eco1: 32 passed; not applicable: antenna, levels
+
+Two merges of the 2.1 database gave one GDS. The manifest names commit
+``3098019``, the verdict and the size and SHA-256 of each of the 30 files.
+The main ones are listed below.
+
+===================  ====================================================================
+File                 SHA-256
+===================  ====================================================================
+``pse.odb``          ``09df7a53b91bbdcbe5fc07a326d3bca2290585145e02e489c1259b68a14129d5``
+``pse.def``          ``9d886e136e116b56037b1a22638bce0c94f387e69f68faf5b2b642e108d7d77a``
+``pse.gds``          ``22e1ba15b4fb195fd463b8c449c62808dc8d982691f3b00995f64714d2567c59``
+``pse.v``            ``23b8eeb27bb64998f2adff7af1f7bfb1bb17ce5bdeef973d424291af0607d327``
+``pse.lef``          ``2e556f664402d4c973963ede96c5fd2c1fbb87e6c3ad64c98b490d39ec0b1296``
+``pse.slow.lib``     ``1d9bac145eeefada70aed6fc6dee790aa89d53e668dea70451bb9f8ea5721624``
+``pse.fast.lib``     ``e28182e1bf293e0db68235c7342d86ae18e78266364206d49c6a6487ea9cbbbd``
+``pse.typical.lib``  ``b7c9fe2e5b93bd294740f4b49fbe16ec0d3daa72c686a93a2ae8577834fb4c3d``
+``pse.slow.spef``    ``778de02de86a94f1db94f58c941309837ba7e2fa8883ab90b2059f2bb2eac503``
+===================  ====================================================================
 
 SPEF checksums. The extraction writes the time of day into the SPEF
 header's ``*DATE`` line, so the SPEF rows of the 1.1 and 2.0 manifests
@@ -367,7 +389,8 @@ can't be made again; every other file of those folders can. From release
 2.1 the flow writes that line as ``*DATE "not stamped"``
 (``scripts/spef_unstamp.py``, which fails on a header with no ``*DATE``
 line or with several, ``make spef-unstamp-fault``), so a rebuild gives the
-manifest's checksum. This is the first of the two ways that were open; no
+manifest's checksum: the working checkout's SPEF of the same layout has
+the checksum of the release run's (run release-2.1). This is the first of the two ways that were open; no
 checksum leaves a line out. The handoff folder of 1.1 that a 2.1 release
 run writes therefore has unstamped SPEF files whose checksums differ from
 its committed manifest, which stays as it was made.

@@ -37,3 +37,7 @@ pse4-rate-001,d29f7c8,synthesis,-81.4,-3079.7,,,,66308,21801.6,"decide patch: br
 pse4-route-003,1bece56,global_route,54.5,0.0,2.9,2,,78861,,"decide patch; second global routing of the repaired netlist leaves 2 M4 edges over by one track"
 pse4-route-003,1bece56,signoff,64.3,0.0,4.2,2,0,75959,23762.3,"decide patch: SIGNOFF FAIL pse4, rtl check fails (1719 registers, B8 inputs) while the equivalence checker proves the synthesized netlist; 2508 hold cells; not released"
 release-2.0,5dd5301,signoff,64.4,0.0,3.9,0,0,75935,23702.0,"make release from a clean clone, 113 min: SIGNOFF PASS pse, pse4 and pse_eco1 under --release; 1.0 and 1.1 equal to their manifests; pse4 GDS 0cbb9de0 from two merges"
+pse4-rtl-001,8b55950,rtl,,,,,,,,"decide patch rtl failure traced to nine reads past the end of their arrays, not to the build; pse4-ranges.patch pads them; PASS rtl 7/7"
+pse4-route-004,9501e96,global_route,,,,0,,,,"2.1 in the fixed outline; both global routings 0 edges over capacity; gate before detailed routing"
+pse4-route-004,9501e96,signoff,47.4,0.0,3.6,0,0,75360,23721.4,"2.1: SIGNOFF PASS pse4, 30 passed, --record; every project check passes; 2722 hold cells; branch_rate_milli 1843"
+release-2.1,3098019,signoff,47.4,0.0,3.6,0,0,75360,23721.4,"make release from a clean clone beside the locked files, 118.5 min: SIGNOFF PASS pse, pse4 and pse_eco1 under --release with lock; 1.0, 1.1 and 2.0 equal to their manifests; pse4 GDS 22e1ba15 from two merges"
