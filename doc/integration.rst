@@ -158,8 +158,9 @@ Shortest reset                     2 rising edges while the reset is low
 Reset released                     The synchronizer output rises on the second
                                    edge and the units leave reset on the third
 ``ctxld_ready`` after ``rst_n``    High within 4 ``clk`` cycles
-Core-in-reset flag at the APB      Released two ``pclk`` edges after ``rst_n``
-                                   rises
+Core-in-reset flag at the APB      Accesses that need the core fail up to the
+                                   ``pclk`` edge given in the interface
+                                   specification (section 8)
 =================================  ===============================================
 
 Both clocks must run while the resets are low at power-up, for at least two
@@ -180,14 +181,15 @@ that has not returned a decision as lost, and restart the tile with a context
 load.
 
 An APB access that needs the core completes with ``apb_pslverr`` while the
-core is in reset and until the core-in-reset flag is released, including an
-access that was already waiting when the reset came. Software must check
-``apb_pslverr`` and repeat such an access. An APB reset alone leaves the core
-running and keeps the lambdas, and a write that was waiting for the core
-takes full effect or none. While ``presetn`` is low ``apb_pready`` stays low,
-so an access that starts in the first ``pclk`` cycle after the release waits
-until the APB side has left reset. The testbench runs an access in the first
-cycle after each reset (runs ``registers`` and ``resets``).
+core is in reset and up to the edge in the table above, including an access
+not yet executed by the core when the reset came. Software must check
+``apb_pslverr`` and repeat such an access. Write ``LAMBDA`` again after every
+core reset. An APB reset alone leaves the core running and keeps the lambdas,
+and a write that was waiting for the core takes full effect or none. While
+``presetn`` is low ``apb_pready`` stays low, so an access that starts in the
+first ``pclk`` cycle after the release waits until the APB side has left
+reset. The testbench runs an access in the first cycle after each reset (runs
+``registers`` and ``resets``).
 
 5 Port budgets
 ==============

@@ -326,10 +326,13 @@ bit and the counters, and sets both lambdas to 0. The contents of B0 are not cle
 in reset ``cand_ready``, ``ctxld_ready``, ``dec_valid`` and ``ctxst_valid``
 are low. ``ctxld_ready`` rises within 4 ``clk`` cycles after ``rst_n`` is
 released. An APB access that needs the core while the core is in reset
-completes at once with ``apb_pslverr`` high, and a core reset pulse of any
-length completes an access already waiting for the core in the same way. An
-access that completes with ``apb_pslverr`` has no effect in the core, and
-the reset values hold after a write that was cut by a core reset.
+completes with ``apb_pslverr`` within four ``pclk`` edges of its setup phase.
+Accesses whose setup phase is sampled by the fourth rising ``pclk`` edge
+after ``rst_n`` rises complete with ``apb_pslverr``. A core reset of any
+length completes an access that the core has not executed in the same way.
+An access that the core executed before the reset completes with or without
+``apb_pslverr``, and the reset then clears what it wrote. Any other access
+that completes with ``apb_pslverr`` has no effect in the core.
 
 An APB reset (``presetn``) alone leaves the core running and keeps the
 lambdas. While it is asserted ``apb_pready`` is low and no transfer

@@ -396,16 +396,17 @@ specification (section 8).
 The core-in-reset flag of the ``pclk`` side comes from a ``pse_reset_sync``
 that ``rst_n`` asserts asynchronously and ``pclk`` releases. A core reset
 pulse of any length, even one shorter than a ``pclk`` period, therefore
-reaches the APB side, which drops a pending request and completes the access
-with ``apb_pslverr``. Accesses that need the core also complete with
-``apb_pslverr`` until the flag is released, two ``pclk`` edges after
-``rst_n`` rises.
+reaches the APB side, which completes with ``apb_pslverr`` any access that
+the core has not executed. Accesses that need the core also complete
+with ``apb_pslverr`` until the released flag has passed a second two-flop
+synchronizer in ``pse_apb``. The interface specification (section 8) gives
+the last such edge and the response to an access that the core executed
+before the reset.
 
 The core leaves reset about two ``clk`` cycles after ``rst_n`` rises, which
 can be before the ``pclk`` side has lowered a dropped request. The core's
-request synchronizer is therefore not reset, and the register that detects
-the request edge follows the synchronized request during reset, so a request
-still high at release is never taken as a new one.
+request synchronizer and the register that detects the request edge are
+reset high, so a request still high at release is never taken as a new one.
 
 An APB reset alone lowers the request and keeps the address and data
 registers of the crossing, so a request that the core has already seen takes
