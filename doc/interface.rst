@@ -220,12 +220,12 @@ when i < s, and icdf(i) - (icdf(i) >> r) when i >= s. The counter becomes c +
 Each branch reads and writes its own version of the CDF rows. A symbol of a
 branch reads the row as last written by an earlier record of the same branch.
 Failing that, it reads the row as it stood, when the branch opened, in its
-parent's version, which is the parent's own writes over those of the winners
-already decided beneath the parent, over the parent's own parent, and so on
-up to the superblock root. The root's version is bank B0 with the winners of
-level 0 decides folded in. A record that opens a branch is held until its
-parent has closed and every earlier decide has finished, so the view is
-always complete. This wait is not an error.
+parent's version, which is the writes of the winners already decided beneath
+the parent, newer over older, over the parent's own writes, over the parent's
+own parent, and so on up to the superblock root. The root's version is bank
+B0 with the winners of level 0 decides folded in. A record that opens a
+branch is held until its parent has closed and every earlier decide has
+finished, so the view is always complete. This wait is not an error.
 
 At a decide the winner's writes become part of its parent's version, and the
 losers' writes are discarded. A winning SPLIT branch takes the winners of its
@@ -269,6 +269,8 @@ The cost unit clips a value at 2^40 - 1 in three places:
   added to it;
 - a branch's total, D + lambda * R + S, when a decide's winner search forms
   it.
+
+A branch that a decide closes before its end forms no cost.
 
 Each clip sets the sticky bit ``SATURATED`` (``STATUS`` bit 6). Nothing else
 changes: the decision is sent with the clipped cost, a search that meets
@@ -367,11 +369,12 @@ Offset  Name               Access  Reset        Contents
 0x000   ID                 RO      0x5053_02xx  31:16 0x5053, 15:8 version 2 (1.1), 7:0 ``LANES``
 0x004   LAMBDA             RW      0            15:0 pending lambda
 0x008   LAMBDA_ACTIVE      RO      0            15:0 active lambda
-0x00C   STATUS             RO      0            5:0 error bits (section 3.4), 6 ``SATURATED``
+0x00C   STATUS             RO      0x0001_0000  5:0 error bits (section 3.4), 6 ``SATURATED``
                                                 (1.1, section 6.1), 9:8 phase, 16 idle
 0x010   ERROR_CLEAR        WO                   5:0 write 1 to clear the error bit, 6 write 1
                                                 to clear ``SATURATED`` (1.1)
-0x014   COUNTER_CLEAR      WO                   any write clears 0x020 to 0x040
+0x014   COUNTER_CLEAR      WO                   any write returns 0x020 to 0x040 to their reset
+                                                values
 0x020   RECORDS            RO      0            records taken, not dropped
 0x024   DROPPED            RO      0            records dropped
 0x028   SYMBOLS            RO      0            symbols written (a two-row symbol counts once)
@@ -399,8 +402,9 @@ not name read as zero.
 A write to ``LAMBDA`` sets the pending lambda. The pending value becomes the
 active lambda only between superblocks: after the level 0 decide that carries
 ``sb_end`` has formed its cost, and before the first cost of the next
-superblock is formed. The time from a core reset to the first record counts
-as between superblocks. Every cost of one superblock is therefore formed with
+superblock is formed. The time from a core reset to the first cost counts
+as between superblocks. Between superblocks a written value is active from
+the next ``clk`` cycle. Every cost of one superblock is therefore formed with
 one lambda.
 
 9.4 Monitors
