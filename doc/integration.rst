@@ -329,8 +329,9 @@ is counted in ``DROPPED``, and the engine stays live.
 
 The block lowers ``cand_ready`` while it holds a record that opens a branch,
 and when its decision queue is full, so no fixed accept rate may be assumed.
-The encoder core must not make ``dec_ready`` wait for ``cand_ready``, because
-the block can stop taking candidates until a decision is taken.
+The encoder core must not make ``dec_ready`` wait for ``cand_ready`` or for
+the context store port, because the block can stop taking candidates and hold
+the store until a decision is taken.
 
 9 Scan
 ======

@@ -136,9 +136,11 @@ order.
 
 A branch that ends with ``split`` (a SPLIT branch) is followed in the stream by
 the candidates of its child blocks at level L+1, each block closed by its own
-decide. A record with ``decide`` ends its branch and decides its level: every
-branch of that level that ended before it in stream order is a candidate, and
-the candidate with the lowest cost wins. Ties go to the lowest tag.
+decide. A branch may end with ``split`` only while no branch of the next
+level is undecided. A record with ``decide`` ends its branch and decides its
+level: every branch of that level that ended before it in stream order is a
+candidate, and the candidate with the lowest cost wins. Ties go to the lowest
+tag.
 
 A decide takes effect in stream order. It waits until every record accepted
 before it, queued ones included, has been written and accumulated. A branch of
@@ -157,22 +159,27 @@ live.
 Bit    Name      Record dropped when
 =====  ========  =============================================================
 0      KEEP      ``cand_keep`` is neither 2'b01 nor 2'b11 (all records of the
-                 beat)
+                 beat, one for each bit set in ``cand_keep``)
 1      FIELD     ``level`` > 4; ``nsymbols`` is 1 or above 16; ``symbol`` >=
                  ``nsymbols`` with ``nsymbols`` > 0; ``nsymbols`` > 9 with
                  ``row`` = 255; a reserved bit is set; ``split``, ``decide``,
                  ``sb_end`` or ``store`` without ``end``; ``split`` with
                  ``decide``; ``split`` at level 4; ``sb_end`` without
                  ``decide`` or at a level other than 0; ``store`` without
-                 ``sb_end``
+                 ``sb_end``; the record follows a taken ``store`` record in
+                 the same beat
 2      TAG       the record names a branch that has ended and is undecided
 3      PARENT    the record opens a branch at level L > 0 and no branch of
                  level L-1 has ended with ``split`` and is undecided
 4      POOL      the record opens a branch while ``LANES`` branches are open
                  (started and not ended in stream order), or while 8 branches
-                 are undecided, SPLIT ancestors included
+                 are undecided, SPLIT ancestors included. A branch that
+                 opens while seven are undecided must end with ``decide``.
 5      FORCED    (not a drop) a decide closed an open or deeper branch
 =====  ========  =============================================================
+
+A record that breaks several rules sets only the bit of the first of them in
+the table.
 
 Depth-first search with the SPLIT candidate first needs at most four
 ancestors and four candidates. At the 8x8 level a block's fourth candidate
