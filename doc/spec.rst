@@ -885,11 +885,13 @@ most eight branches.
 
 The warm-row rate of ``pse4`` is therefore measured between two decides,
 on one level-0 block of eight branches, two on each lane, of 55 to 100
-records. The window lasts 207 cycles and holds the four ends of the first
-branches and the four openings of the second, in both slots. At most 800
-records fit between two decides, so this window is shorter than the 4,000
-cycles of section 11, and one symbol moves its rate by about 5 per 1,000
-cycles.
+records. Each lane's two branches use eight rows of their own, the first
+eight records of each branch in row order, and the first branches end 30
+cycles apart. The window lasts 207 cycles and holds the four ends of the
+first branches and the four openings of the second, in both slots. At most
+800 records fit between two decides, so this window is shorter than the
+4,000 cycles of section 11, and one symbol moves its rate by about 5 per
+1,000 cycles. The limit itself is the warm-row rate of section 9.1.
 
 A level-0 block of eight branches of 100 records takes 400 cycles at the
 lanes' rate and 450 with its decide in release 2.0, or 433 in release 2.1,
