@@ -116,14 +116,11 @@ S3    A lane's miss waits one cycle for a shared  high      A delayed read stall
 S4    A core reset pulse of two ``clk`` cycles    high      The core-in-reset flag of the ``pclk``  registers run, "core pulse
       falls between two ``pclk`` edges while a              side is a ``pse_reset_sync`` that       in the setup phase" and
       ``LAMBDA`` write waits for its                        ``rst_n`` asserts and ``pclk``          "in the access phase of a
-      acknowledge. The core forgets the request,            releases, so a pulse of any length      write"
-      the ``pclk`` side never samples the reset,            drops the request and the access
-      and the access waits forever with                     completes with ``apb_pslverr``. No
-      ``apb_pready`` low.                                   request is raised while the flag is
-                                                            high, so a pulse that ends before the
-                                                            response logic sees it cannot let the
-                                                            core execute an access answered with
-                                                            an error (8.2).
+      acknowledge. The core forgets the request,            releases, so after a pulse of any       write"
+      the ``pclk`` side never samples the reset,            length the access completes, with
+      and the access waits forever with                     ``apb_pslverr`` if the core has not
+      ``apb_pready`` low.                                   executed it. No request is raised
+                                                            while the flag is high (8.2).
 S5    At the picture's right edge only the left   high      Record bits 92:85 carry the block       versions run, case "right
       half of a superblock lies inside, and the             index, and the decision copies it from  edge"
       producer sends only the 64x64 blocks with             the record that carries the decide
