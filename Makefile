@@ -127,13 +127,25 @@ bench:
 SIGNOFF     = signoff run signoff/pse.toml -j $(THREADS)
 SIGNOFF_OUT = build/signoff
 
-.PHONY: ci ci-function ci-early ci-pse4 ci-mutants
+.PHONY: ci ci-1.x ci-function ci-early ci-pse4 ci-mutants
 
 # Function checks on the sources, the flow through placement, its netlist
-# proved against the RTL, the early constraint run and the layout targets,
-# then the function checks of the 1.1 patched sources and of pse4 with its
-# synthesis count, and the unit tests and proof checks of the mutants
-ci: ci-function place equivalence ci-early check-layout ci-eco1 ci-pse4 ci-mutants
+# proved against the RTL, the early constraint run and the layout targets
+# of 1.0, then of 1.1 the function checks and the early run on the placed
+# 1.0 block, whose constraints it keeps, then of pse4 the function checks,
+# synthesis, the flow through placement and the clock tree, the proof of
+# the placed netlist, the early run on the placed DEF and the layout
+# targets, and last the unit tests and proof checks of the mutants
+# The three chains go side by side once the kit and pse4's sources stand,
+# each one step at a time, because its steps share files that make does
+# not see
+CI_JOBS = 3
+
+ci: kit pse4-sources
+	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=recurse ci-1.x ci-pse4 ci-mutants
+
+ci-1.x:
+	$(MAKE) --no-print-directory -j 1 ci-function place equivalence ci-early check-layout ci-eco1
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
@@ -142,16 +154,18 @@ ci-early: place
 	$(SIGNOFF) --early build/flow/pse.placed.def --out $(SIGNOFF_OUT)/early
 
 ci-pse4: pse4-synth
-	$(MAKE) --no-print-directory pse4-sources-fault pse4-drt-gate-fault spef-unstamp-fault pse4-sram-unit \
+	$(MAKE) --no-print-directory -j 1 pse4-sources-fault pse4-drt-gate-fault spef-unstamp-fault pse4-sram-unit \
 	    pse4-sram-unit-fault pse4-duty-fault
 	@$(PSE4_SOURCES_CHECK)
 	signoff run $(PSE4_CONFIG) -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/pse4-function
+	$(MAKE) --no-print-directory -j 1 pse4-equivalence pse4-early pse4-check-layout pse4-cts-gates
 	@$(PSE4_SOURCES_CHECK)
 
 # The surviving mutants' own proofs are left out: each comes out not
 # equivalent, as run mutants-001 records
-ci-mutants: mutant-tests mutant-proofs-fault mutant-proofs-control mutant-proofs-induction \
-            mutant-proofs-induction-fault
+ci-mutants:
+	$(MAKE) --no-print-directory -j 1 mutant-tests mutant-proofs-fault mutant-proofs-control \
+	    mutant-proofs-induction mutant-proofs-induction-fault
 
 # ======================================================================
 # Levels

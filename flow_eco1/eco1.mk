@@ -177,8 +177,30 @@ eco1-unit: eco1-sources
 # Continuous integration
 # ======================================================================
 
+# The ECO reads the 1.0 constraints and changes no port, so its early run
+# takes the placed 1.0 DEF, after the chains are stitched. Both
+# configurations must name the same mode files for that to hold.
+ECO1_MODES_FAULT = $(ECO1_DIR)/modes-fault
+
+.PHONY: eco1-early eco1-modes-fault
+
 ci-eco1: eco1-sources
 	signoff run signoff/pse_eco1.toml -j $(THREADS) --only lock,design,bench --out $(SIGNOFF_OUT)/eco1-function
+	$(MAKE) --no-print-directory eco1-early eco1-modes-fault
+
+eco1-early: place
+	python3 scripts/same_modes.py signoff/pse.toml signoff/pse_eco1.toml
+	signoff run signoff/pse_eco1.toml -j $(THREADS) --early build/flow/pse.placed.def --out $(SIGNOFF_OUT)/eco1-early
+
+# The comparison must fail on a copy whose shift mode reads other constraints
+eco1-modes-fault:
+	mkdir -p $(ECO1_MODES_FAULT)
+	sed 's#^sdc  = \["constraints/shift.sdc"\]#sdc  = ["constraints/func.sdc"]#' signoff/pse_eco1.toml > $(ECO1_MODES_FAULT)/pse_eco1.toml
+	@if cmp -s signoff/pse_eco1.toml $(ECO1_MODES_FAULT)/pse_eco1.toml; then \
+	    echo "eco1-modes-fault: the shift mode's constraints were not found"; exit 1; fi
+	@if python3 scripts/same_modes.py signoff/pse.toml $(ECO1_MODES_FAULT)/pse_eco1.toml; then \
+	    echo "eco1-modes-fault: a mode with other constraints passed"; exit 1; fi
+	@echo "eco1-modes-fault: the comparison failed as it must"
 
 # ======================================================================
 # Logic difference

@@ -367,6 +367,39 @@ pse4-signoff-run:
 	exit $$status
 
 # ======================================================================
+# Continuous integration
+# ======================================================================
+
+.PHONY: pse4-equivalence pse4-early pse4-cts-gates
+
+# The placed netlist, with its chains stitched, against pse4's RTL
+pse4-equivalence: pse4-place
+	$(MAKE) --no-print-directory equivalence DESIGN_JSON=$(PSE4_DESIGN) SYNTH_DIR=$(PSE4_DIR)/synth \
+	    SYNTH_SDC=$(PSE4_SDC_DIR)/func.sdc PLACE_NETLIST=$(PSE4_FLOW)/pse.placed.v EQUIV_DIR=$(PSE4_DIR)/equivalence
+
+# The exceptions on scan_in* and scan_out* match paths only once the
+# chains are stitched, which global placement does, so the early run
+# takes the placed DEF and not the synthesized netlist
+pse4-early: pse4-place
+	signoff run $(PSE4_CONFIG) -j $(THREADS) --early $(PSE4_FLOW)/pse.placed.def --out $(SIGNOFF_OUT)/$(PSE4_NAME)-early
+
+# The clock stage, whose hook stops when an SRAM gate is not hung on the
+# register tree, and from 2.2 the gate check on its DEF
+$(PSE4_FLOW)/pse.cts.def: $(PSE4_BASE)/4_cts.odb flow/write_def.tcl
+	FLOW_ODB=$< FLOW_DEF=$@ FLOW_VERILOG=$(PSE4_FLOW)/pse.cts.v \
+		$(PNR_EXE) -exit -no_init flow/write_def.tcl > $(PSE4_FLOW)/write_def_cts.log 2>&1
+
+pse4-cts-gates: pse4-cts
+ifeq ($(PSE4_GATED),1)
+	$(MAKE) --no-print-directory $(PSE4_FLOW)/pse.cts.def
+	@test -n "$(PSE4_GATE_CELL)" || { echo "pse4-cts-gates: no SRAM_CLOCK_GATE in pse4/config-2.2.mk"; exit 1; }
+	python3 scripts/sram_gate_check.py $(PSE4_FLOW)/pse.cts.def $(PSE4_GATE_CELL)
+	@hung=$$(grep -c 'FLW-0975' $(PSE4_FLOW)/logs/asap7/pse/base/4_1_cts.log); \
+	test "$$hung" -eq 18 || { echo "pse4-cts-gates: $$hung of 18 SRAM gates hung on the register tree"; exit 1; }; \
+	echo "pse4-cts-gates: 18 of 18 SRAM gates hung on the register tree"
+endif
+
+# ======================================================================
 # Releases of pse4
 # ======================================================================
 
