@@ -49,7 +49,10 @@ prove: chformal -remove -cover
 prep -top $(basename "$harness" .v)
 SBY
 
-(cd "$folder" && timeout 1800 sby -f claim.sby > sby.log 2>&1)
+# The prover takes its job count from make's flags when it finds them, and
+# with one job its two tasks waited on each other for good. It runs with
+# a count of its own instead.
+(cd "$folder" && env -u MAKEFLAGS -u MFLAGS timeout 1800 sby -j 2 -f claim.sby > sby.log 2>&1)
 status=$?
 
 for task in prove cover; do
