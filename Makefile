@@ -136,16 +136,16 @@ SIGNOFF_OUT = build/signoff
 # synthesis, the flow through placement and the clock tree, the proof of
 # the placed netlist, the early run on the placed DEF and the layout
 # targets, and last the unit tests and proof checks of the mutants
-# The three chains go side by side once the kit and pse4's sources stand,
-# each one step at a time, because its steps share files that make does
-# not see
-CI_JOBS = 3
+# The chains go side by side once the kit and pse4's sources stand, each
+# one step at a time, because its steps share files that make does not
+# see
+CI_JOBS = 4
 
 ci: kit pse4-sources
-	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=recurse ci-1.x ci-pse4 ci-mutants
+	@$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=recurse ci-function ci-1.x ci-pse4 ci-mutants
 
 ci-1.x:
-	$(MAKE) --no-print-directory -j 1 ci-function place equivalence ci-early check-layout ci-eco1
+	$(MAKE) --no-print-directory -j 1 place equivalence ci-early check-layout ci-eco1
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/function
